@@ -63,14 +63,16 @@ Ingest counts beats from 0. The following rules decide which detections are kept
      - the detection is discarded, the framing-error status bit is set, and the next beat is beat 0 of a new detection
    * - beat 15 without ``snap_last``
      - the detection is discarded, the framing-error status bit is set, and every beat up to and including the next
-       beat with ``snap_last`` is dropped; the beat after it is beat 0
+       beat with ``snap_last`` is dropped; the beat after it is beat 0. A detection that arrives whole within the
+       dropped beats is lost too, and is not counted as a second discard
    * - reset or clear
      - a partly received detection is discarded, and the next beat is beat 0 of a new detection
 
 An early ``snap_last`` therefore marks a detection boundary, and the detection that follows it is kept. After a reset
 or clear in the middle of a detection, the rest of that detection arrives as a short detection that ends with an early
 ``snap_last``. It is discarded with a framing error, and the detection after it is kept. Every discarded detection
-increments the discard counter. A discarded detection never produces a result and never takes a store slot.
+increments the discard counter. A partial detection lost to a reset or clear is not counted and does not set the
+framing-error bit. A discarded detection never produces a result and never takes a store slot.
 
 Doppler correction
 ------------------
@@ -194,12 +196,17 @@ The beam power is taken from the last iteration's sums, before its update. With 
 Accuracy
 ^^^^^^^^
 
-Measured with the reference model on noise-free single targets of amplitude 12,000, whose FFT peak lies within 0.35
-bin of the true azimuth: azimuth error below 0.0003 bin and residual Doppler error below 0.03 bin after three
-iterations. The residual Doppler is weakly determined by a 32-element array, since a Doppler shift of TX slot m looks
-almost like an azimuth shift. Its error grows quickly with noise (about 1.5 bins at 47 dB array signal-to-noise ratio),
-so the azimuth is the main result. A target more than about 0.4 bin from its peak bin can give a Hessian that is not
-negative definite, and then the result is the peak bin with the singular flag.
+Measured with the reference model (``build/model/accuracy4000.py`` run of 4,000 noise-free single targets of amplitude
+12,000 whose FFT peak lies within 0.35 bin of the true azimuth), on U and D before the result fields truncate them:
+azimuth error at most 0.00025 bin and residual Doppler error at most 0.031 bin after three iterations. The unit test
+``test_accuracy_statistics`` holds 200 such targets to 0.0003 bin and 0.035 bin. The result fields add up to 0.001
+bin (azimuth) and 0.008 bin (Doppler) of truncation.
+
+The residual Doppler is weakly determined by a 32-element array, since a Doppler shift of TX slot m looks almost like
+an azimuth shift. Its error grows quickly with noise (1.7 bins RMS at 47 dB array signal-to-noise ratio in the model),
+so the azimuth is the main result. From a start more than about 0.4 bin from the target the quadratic model predicts
+a Doppler step of more than the quotient range, and the step is singular: the result is then the peak bin with the
+singular flag.
 
 Result
 ------
