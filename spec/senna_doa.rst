@@ -196,11 +196,10 @@ The beam power is taken from the last iteration's sums, before its update. With 
 Accuracy
 ^^^^^^^^
 
-Measured with the reference model (``build/model/accuracy4000.py`` run of 4,000 noise-free single targets of amplitude
-12,000 whose FFT peak lies within 0.35 bin of the true azimuth), on U and D before the result fields truncate them:
-azimuth error at most 0.00025 bin and residual Doppler error at most 0.031 bin after three iterations. The unit test
-``test_accuracy_statistics`` holds 200 such targets to 0.0003 bin and 0.035 bin. The result fields add up to 0.001
-bin (azimuth) and 0.008 bin (Doppler) of truncation.
+Measured by the model's unit test ``test_accuracy_statistics`` on 200 noise-free single targets of amplitude 12,000
+whose FFT peak lies within 0.35 bin of the true azimuth, on U and D before the result fields truncate them: azimuth
+error at most 0.00016 bin and residual Doppler error at most 0.022 bin after three iterations. The test holds them
+to 0.0003 bin and 0.035 bin. The result fields add up to 0.001 bin (azimuth) and 0.008 bin (Doppler) of truncation.
 
 The residual Doppler is weakly determined by a 32-element array, since a Doppler shift of TX slot m looks almost like
 an azimuth shift. Its error grows quickly with noise (1.7 bins RMS at 47 dB array signal-to-noise ratio in the model),
