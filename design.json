@@ -19,7 +19,9 @@
     "rtl/sd_newton.sv",
     "rtl/sd_newton_accumulate.sv",
     "rtl/sd_newton_bitlen.sv",
+    "rtl/sd_newton_booth.sv",
     "rtl/sd_newton_combine.sv",
+    "rtl/sd_newton_estimate.sv",
     "rtl/sd_newton_interp.sv",
     "rtl/sd_newton_multiply.sv",
     "rtl/sd_newton_power.sv",
