@@ -91,7 +91,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/senna_doa.sdc"
+      "constraints/func.sdc"
     ]
   },
   "goal": {

@@ -274,6 +274,10 @@ module senna_doa
     .refine_sample(refine_sample),
     .tag(tag),
     .refine_release(refine_release),
+    .peak_valid(peak_valid),
+    .peak_entry(peak_entry),
+    .peak_ready(peak_ready),
+    .result_stalled(result_valid && !result_ready),
     .loop_cycles(loop_cycles),
     .loop_event(loop_event)
   );

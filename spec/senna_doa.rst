@@ -262,7 +262,9 @@ implementation plan, section "Pipeline"). Results leave in the order in which th
      - from the start of an iteration (or of the detection) to the estimate update
    * - snapshot-buffer loop
      - 480 cycles
-     - from gather's first write of an entry to refine's last element read of it
+     - from gather's first write of an entry to refine's last element read of it, less the cycles in which the
+       entry waits for beam or refine to finish the other entry and those in which a finished result waits for the
+       result register
    * - descriptor wait
      - 256 cycles
      - from a descriptor's entry into the ingest queue to its write into the ring
