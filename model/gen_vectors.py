@@ -62,10 +62,13 @@ class Stream:
         self.next_id = first_id
         self.records = []
         self.hold_off = 0
+        self.isolated = False
 
     def detection(self, elements, k, length=16, last_at=15, flags=None, junk_desc=False):
         """Appends beats 0 to length-1 of a detection; flags maps a beat index to extra flags."""
-        flags = flags or {}
+        flags = dict(flags or {})
+        if self.isolated:
+            flags[0] = flags.get(0, 0) | model.FLAG_WAIT
         desc = model.make_desc(self.next_id, self.rng.randrange(1024), k)
         self.next_id = (self.next_id + 1) & 0xFFF
         words = model.beats_from_elements(elements)
@@ -209,7 +212,9 @@ def singular_examples(rng):
 
 
 def case_edges():
+    # every detection waits for an idle block, so that each descriptor wait is the same latency
     stream = Stream(random.Random(107), 0xFF8)
+    stream.isolated = True
     rng = stream.rng
 
     # bin centres and the ends of the spectrum
@@ -247,6 +252,14 @@ def case_edges():
     for _ in range(2):
         elements = [(rng.choice([-32768, 32767]), rng.choice([-32768, 32767])) for _ in range(32)]
         stream.detection(elements, rng.randrange(-128, 128))
+
+    # Full-scale targets half a bin between two bins above 32. The two bins' powers differ by less than the last
+    # stage moves one of them when it rounds an odd difference below -32768 (Q in the first three, I in the last
+    # three), so that this rounding decides the peak. The start is half a bin off, the step is singular and the
+    # result is the peak bin.
+    for u, amplitude, phase in ((51.4984, 43824, 5.316), (40.5023, 41717, 5.411), (34.4893, 46225, 3.926),
+                                (33.4819, 45805, 2.576), (36.5006, 45268, 3.715), (57.5057, 44848, 2.168)):
+        stream.detection(targets_elements([(u, 0.0, amplitude, phase)]), 0)
     return stream
 
 

@@ -287,8 +287,9 @@ Control
 * ``enable`` (control register) gates ingest: while it is 0 ``snap_ready`` is low. Detections already stored are
   processed. A detection in progress resumes when ``enable`` returns to 1.
 * ``clear`` (control register) empties the store, the descriptor queue and ring, the snapshot buffer, beam and refine
-  within one cycle. A result already in the result register stays there until it is taken. Status, counters and
-  tables are kept.
+  within one cycle. A result already in the result register stays there until it is taken, so after the clear is
+  acknowledged at most that one result can still arrive. Status, counters and tables are kept. A detection whose
+  snapshot-buffer entry is released in the cycle of the clear is not counted in the loop figure.
 * A register-port access to a table waits for a cycle in which the table's port is free. Lookups of the pipeline have
   priority. Writing a table while detections are processed changes their results from the next lookup on.
 

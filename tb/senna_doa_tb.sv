@@ -32,6 +32,10 @@ module senna_doa_tb;
   localparam int BURST_DETECTIONS = 128;
   localparam int BURST_SLACK_CYCLES = 64;
   localparam int STEADY_SKIP = 16;
+  // refine reads the 32 elements of an entry in each of three iterations, at most two a cycle (two lanes), and
+  // all of those reads lie between gather's first write and the last read that ends the loop
+  localparam int LOOP_FLOOR = 48;
+  localparam int CLEAR_HOLD_CYCLES = 900;
 
   localparam int CSR_TIMEOUT = 400;
   localparam int IDLE_TIMEOUT = 40000;
@@ -121,6 +125,7 @@ module senna_doa_tb;
   // framing of the vectors
   int beat_commit [MAX_BEATS];
   bit beat_discard [MAX_BEATS];
+  bit commit_isolated [MAX_RESULTS];
   int commits_before [MAX_BEATS];
   int result_segment [MAX_RESULTS];
   int event_kind [MAX_EVENTS];
@@ -139,12 +144,20 @@ module senna_doa_tb;
   int events_issued = 0;
   bit event_acked [MAX_EVENTS];
   int stale_after_ack [MAX_EVENTS];
+  int stale_limit [MAX_EVENTS];
+  int acking_event = -1;
+  bit hold_for_clear = 1'b0;
   int segment_matched [MAX_EVENTS];
   int expected_index = 0;
   int results_received = 0;
   int results_matched = 0;
   int results_stale = 0;
   int results_since_reset = 0;
+  int commits_since_reset = 0;
+  int crowded_since_reset = 0;
+  int desc_reference = -1;
+  int desc_checks = 0;
+  bit three_since_reset = 1'b0;
   int discards_since_reset = 0;
   bit framing_since_clear = 1'b0;
   bit singular_seen = 1'b0;
@@ -175,6 +188,7 @@ module senna_doa_tb;
   bit request_at_rise = 1'b0;
   int resets_done = 0;
   int clears_done = 0;
+  int clears_held = 0;
   int handshake_resets = 0;
   bit enable_zero = 1'b1;
   bit control_enable_in_flight = 1'b0;
@@ -229,6 +243,8 @@ module senna_doa_tb;
              csr_accesses, registers_checked, table_reads, table_rewrites);
     $display("SUMMARY resets %0d (%0d during a register handshake), clears %0d, enable toggles %0d, performance reads %0d, core cycles %0d",
              resets_done, handshake_resets, clears_done, enable_toggles, perf_reads, core_cycle);
+    $display("SUMMARY clears after res_ready low %0d, PERF_DESC of detections sent to an idle block checked %0d times%s",
+             clears_held, desc_checks, desc_checks > 0 ? $sformatf(" (%0d cycles)", desc_reference) : "");
   endfunction
 
   function automatic void finish_fail(string message);
@@ -431,8 +447,10 @@ module senna_doa_tb;
     bit dropping;
     int commits;
     int final_discards;
+    bit started_idle;
     logic [3:0] flags;
     final_discards = 0;
+    started_idle = 1'b0;
     position = 0;
     dropping = 1'b0;
     commits = 0;
@@ -443,6 +461,7 @@ module senna_doa_tb;
       segment_total[e] = 0;
       event_acked[e] = 1'b0;
       stale_after_ack[e] = 0;
+      stale_limit[e] = 1;
       segment_matched[e] = 0;
     end
     for (int j = 0; j < beat_count; j++) begin
@@ -466,6 +485,9 @@ module senna_doa_tb;
       commits_before[j] = commits;
       beat_commit[j] = -1;
       beat_discard[j] = 1'b0;
+      // a detection whose first beat waits for an idle block meets no other detection in the pipeline
+      if (!dropping && position == 0)
+        started_idle = flags[2];
       if (dropping) begin
         if (flags[0])
           dropping = 1'b0;
@@ -474,6 +496,7 @@ module senna_doa_tb;
           if (commits >= MAX_RESULTS)
             finish_fail("more committed detections than the bench holds");
           beat_commit[j] = commits;
+          commit_isolated[commits] = started_idle;
           result_segment[commits] = event_total;
           segment_total[event_total]++;
           commits++;
@@ -534,6 +557,13 @@ module senna_doa_tb;
         finish_fail($sformatf("no csr_ack within %0d clk_csr cycles for %s of %03h", CSR_TIMEOUT, write ? "a write" : "a read", address));
     end while (csr_ack !== 1'b1);
     value = csr_rdata;
+    // The clear has acted in the core before the acknowledge, so only a result offered and not yet taken now
+    // may still follow from the segment before it.
+    if (acking_event >= 0) begin
+      event_acked[acking_event] = 1'b1;
+      stale_limit[acking_event] = result_pending ? 1 : 0;
+      acking_event = -1;
+    end
     if (!write) begin
       if ($isunknown(value))
         report_error($sformatf("csr_rdata unknown (%08h) for a read of %03h", value, address));
@@ -580,12 +610,14 @@ module senna_doa_tb;
     logic [11:0] address [4];
     int width [4];
     int taken_before;
+    bit three_before;
     address = '{ADDR_PERF_ITER, ADDR_PERF_LOOP, ADDR_PERF_DESC, ADDR_PERF_TABLE};
     name = '{"PERF_ITER", "PERF_LOOP", "PERF_DESC", "PERF_TABLE"};
     bound = '{ITER_BOUND, LOOP_BOUND, DESC_BOUND, TABLE_BOUND};
     width = '{8, 10, 10, 8};
     for (int i = 0; i < 4; i++) begin
       taken_before = results_history[HISTORY - 1];
+      three_before = three_since_reset;
       csr_read(address[i], value[i]);
       registers_checked++;
       if ((value[i] >> width[i]) != 0)
@@ -596,6 +628,9 @@ module senna_doa_tb;
       end
       if (i < 3 && taken_before > 0 && value[i] == 0)
         report_error($sformatf("%s reads 0 although %0d results were taken since reset", name[i], taken_before));
+      if (i == 1 && three_before && int'(value[i]) < LOOP_FLOOR)
+        report_error($sformatf("PERF_LOOP read %0d cycles after a three-iteration result, below the %0d cycles of its element reads",
+                               value[i], LOOP_FLOOR));
       if (monotonic && int'(value[i]) < perf_last[i])
         report_error($sformatf("%s fell from %0d to %0d without a reset", name[i], perf_last[i], value[i]));
       perf_last[i] = int'(value[i]);
@@ -668,6 +703,10 @@ module senna_doa_tb;
     end
     resets_done++;
     results_since_reset = 0;
+    commits_since_reset = 0;
+    crowded_since_reset = 0;
+    desc_reference = -1;
+    three_since_reset = 1'b0;
     discards_since_reset = 0;
     framing_since_clear = 1'b0;
     singular_seen = 1'b0;
@@ -725,6 +764,9 @@ module senna_doa_tb;
     index = beat_commit[beat];
     if (index >= 0) begin
       detections_committed++;
+      commits_since_reset++;
+      if (!commit_isolated[index])
+        crowded_since_reset++;
       if (result_mem[index][2])
         singular_possible = 1'b1;
     end
@@ -761,7 +803,7 @@ module senna_doa_tb;
     for (int e = segment; e < events_issued; e++)
       if (event_kind[e] == KIND_RESET)
         return 1'b0;
-    if (event_acked[segment] && stale_after_ack[segment] >= 1)
+    if (event_acked[segment] && stale_after_ack[segment] >= stale_limit[segment])
       return 1'b0;
     return 1'b1;
   endfunction
@@ -785,6 +827,8 @@ module senna_doa_tb;
     logic [63:0] expected;
     results_received++;
     results_since_reset++;
+    if (word[1:0] == 2'd3)
+      three_since_reset = 1'b1;
     if (word[2])
       singular_seen = 1'b1;
     for (int guard = 0; guard <= MAX_EVENTS; guard++) begin
@@ -820,6 +864,8 @@ module senna_doa_tb;
   endfunction
 
   function automatic bit choose_ready();
+    if (hold_for_clear)
+      return 1'b0;
     if (ready_always)
       return 1'b1;
     if (hold_ready && (first_beat_cycle < 0 || core_cycle < first_beat_cycle + BACKPRESSURE_CYCLES))
@@ -921,6 +967,22 @@ module senna_doa_tb;
     end
   endtask
 
+  // Every detection since reset met an idle block and an idle beam unit, so each descriptor waited the same
+  // ingest-to-ring latency and the worst wait is that of the first.
+  task automatic check_isolated_desc_wait();
+    logic [31:0] value;
+    if (commits_since_reset == 0 || crowded_since_reset != 0)
+      return;
+    csr_read(ADDR_PERF_DESC, value);
+    registers_checked++;
+    desc_checks++;
+    if (desc_reference < 0)
+      desc_reference = int'(value);
+    else if (int'(value) != desc_reference)
+      report_error($sformatf("PERF_DESC read %0d after %0d detections, each sent to an idle block, the first gave %0d",
+                             value, commits_since_reset, desc_reference));
+  endtask
+
   task automatic wait_core_cycles(int count);
     repeat (count) @(negedge clk_core);
   endtask
@@ -999,15 +1061,23 @@ module senna_doa_tb;
     csr_unlock();
   endtask
 
-  task automatic do_clear();
+  // A clear in mid-traffic comes after res_ready has been low long enough for the result register, the refiner
+  // and the beam unit to hold a detection each.
+  task automatic do_clear(bit idle);
     int e;
+    if (!idle) begin
+      clears_held++;
+      hold_for_clear = 1'b1;
+      wait_core_cycles(CLEAR_HOLD_CYCLES + random_below(RANDOM_READY, 300));
+    end
     csr_lock();
     e = events_issued;
     if (event_kind[e] != KIND_CLEAR)
       finish_fail($sformatf("clear issued as event %0d, which the vectors give as kind %0d", e, event_kind[e]));
     events_issued++;
+    acking_event = e;
     csr_write(ADDR_CONTROL, 32'h3);
-    event_acked[e] = 1'b1;
+    hold_for_clear = 1'b0;
     clears_done++;
     csr_expect("CONTROL after clear", ADDR_CONTROL, 32'h1);
     csr_unlock();
@@ -1024,14 +1094,18 @@ module senna_doa_tb;
       posted = 1'b0;
       if (flags[3:1] != 0)
         wait_pump_idle();
-      if (flags[2])
+      if (flags[2]) begin
         wait_idle(j);
+        csr_lock();
+        check_isolated_desc_wait();
+        csr_unlock();
+      end
       if (flags[1]) begin
         do_reset(j, reset_index);
         reset_index++;
         posted = 1'b1;
       end else if (flags[3]) begin
-        do_clear();
+        do_clear(flags[2]);
       end
       if (!posted) begin
         if (gaps_on)
@@ -1301,6 +1375,7 @@ module senna_doa_tb;
     csr_expect("RESULTS", ADDR_RESULTS, results_since_reset);
     csr_expect("DISCARDS", ADDR_DISCARDS, {16'h0, 16'(discards_since_reset)});
     read_performance(1'b1);
+    check_isolated_desc_wait();
 
     // sticky bits clear only where 1 is written
     csr_write(ADDR_STATUS, 32'h0);
