@@ -4,7 +4,7 @@ BUILD ?= $(ROOT)/build/top/unit_csr
 SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 RTL := sd_pkg.sv sd_clock_gate.sv sd_clock_mux.sv sd_sync.sv sd_reset_sync.sv sd_sram_1p_256x32.sv \
        sd_csr_front.sv sd_csr_worst.sv sd_csr.sv sd_sincos.sv sd_result.sv
-SOURCES := sg13g2_slgcp_1.v sg13g2_mux2_2.v $(SRAM)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+SOURCES := ../../models/sg13g2_slgcp_1.v ../../models/sg13g2_mux2_2.v $(SRAM)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
            $(SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(addprefix $(ROOT)/rtl/,$(RTL)) csr_tb.sv
 SEEDS := 1 2 3 4 5 6
 RUNS := $(foreach seed,$(SEEDS),test=all+seed=$(seed)) test=test_mode+seed=7 test=test_mode+seed=8

@@ -8,7 +8,7 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --
   --top-module fft_tb --Mdir build/fft/obj -o fft_tb \
   rtl/sd_pkg.sv rtl/sd_clock_gate.sv rtl/sd_sram_2p_256x32.sv \
   rtl/sd_fft_capture.sv rtl/sd_fft_butterfly.sv rtl/sd_fft_peak.sv rtl/sd_fft.sv rtl/sd_snapbuf.sv \
-  tests/units/fft/sg13g2_slgcp_1.sv tests/units/fft/fft_tb.sv \
+  tests/models/sg13g2_slgcp_1.v tests/units/fft/fft_tb.sv \
   "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
   > build/fft/build.log 2>&1 || { tail -40 build/fft/build.log; exit 1; }
 status=0

@@ -15,7 +15,7 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVE
   --timescale 1ns/1ps -DFUNCTIONAL --top-module tb_front -Mdir $OUT/obj -o tb_front \
   rtl/sd_pkg.sv rtl/sd_clock_gate.sv rtl/sd_sram_1p_256x64.sv \
   rtl/sd_ingest.sv rtl/sd_desc_ring.sv rtl/sd_store_pair.sv rtl/sd_store.sv rtl/sd_gather.sv \
-  tests/units/front/sg13g2_slgcp_1.v \
+  tests/models/sg13g2_slgcp_1.v \
   $SRAM/RM_IHPSG13_1P_256x64_c2_bm_bist.v $SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   tests/units/front/tb_front.sv > $OUT/build.log 2>&1 || { tail -40 $OUT/build.log; exit 1; }
 

@@ -5,7 +5,7 @@ VECTORS := $(BUILD)/vectors
 RTL := sd_pkg.sv sd_clock_gate.sv sd_newton_bitlen.sv sd_newton_interp.sv sd_newton_booth.sv sd_newton_multiply.sv \
        sd_newton_accumulate.sv sd_newton_scale.sv sd_newton_combine.sv sd_divider_align.sv sd_divider.sv \
        sd_newton_step.sv sd_newton_power.sv sd_newton_estimate.sv sd_newton.sv
-SOURCES := sg13g2_slgcp_1.sv $(addprefix $(ROOT)/rtl/,$(RTL)) newton_tb.sv
+SOURCES := $(ROOT)/tests/models/sg13g2_slgcp_1.v $(addprefix $(ROOT)/rtl/,$(RTL)) newton_tb.sv
 LANES := 1 2
 SEEDS := 1 2
 
@@ -40,6 +40,6 @@ build: vectors
 	done
 	@mkdir -p $(BUILD)/divider
 	@verilator --binary --timing --assert --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style \
-	  --top-module divider_tb --Mdir $(BUILD)/divider sg13g2_slgcp_1.sv $(ROOT)/rtl/sd_clock_gate.sv \
+	  --top-module divider_tb --Mdir $(BUILD)/divider $(ROOT)/tests/models/sg13g2_slgcp_1.v $(ROOT)/rtl/sd_clock_gate.sv \
 	  $(ROOT)/rtl/sd_divider_align.sv $(ROOT)/rtl/sd_divider.sv divider_tb.sv \
 	  > $(BUILD)/divider.build.log 2>&1 || (tail -40 $(BUILD)/divider.build.log; exit 1)

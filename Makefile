@@ -1,0 +1,32 @@
+# senna_doa: model, bench, flow and sign-off
+SHELL := /bin/bash
+PYTHON ?= python3
+SIGNOFF_CONFIG := signoff/senna_doa.toml
+
+include Makefile.flow
+
+.PHONY: all model-test vectors vectors-check bench mutants coverage ci
+
+all: ci
+
+model-test:
+	$(PYTHON) -m unittest discover -s model -p 'test_*.py'
+
+vectors:
+	$(PYTHON) model/gen_vectors.py
+
+vectors-check:
+	$(PYTHON) model/gen_vectors.py --check
+
+# lock, design.json and the bench on the RTL
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff-mutants
+
+coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage --out build/signoff-coverage
+
+# what CI runs on every landing
+ci: model-test vectors-check bench ci-flow

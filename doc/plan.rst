@@ -1,0 +1,137 @@
+Senna-DOA implementation plan
+=============================
+
+Senna-DOA is built as one flat block in IHP SG13G2 with 12 of the kit's SRAM macros. This document derives the
+pipeline schedule, the floorplan, the clocking and the power grid from the functional specification and the block's
+targets. Figures name the run that made them (see ``runs/runs.rst``).
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - value
+   * - core clock
+     - 7.30 ns (137 MHz) at slow, 1.08 V, 125 C; hold also at fast, 1.32 V, -40 C
+   * - register clock
+     - 20.0 ns (50 MHz), asynchronous to the core clock
+   * - uncertainty
+     - 0.22 ns setup, 0.05 ns hold, every clock and mode
+   * - derate
+     - 5% early and late on cells and nets
+   * - throughput
+     - one detection per 256 core cycles
+   * - refiner iteration
+     - at most 68 cycles, estimate to estimate
+   * - modes
+     - functional; scan shift at 25 MHz (40.0 ns) on 8 chains
+   * - outline
+     - L-shaped, square bounding box with a north-east notch of 40% of the width by 45% of the height
+   * - utilization
+     - 45% at the start, scan-mapped cell area plus macro area over the L
+   * - layers
+     - signals on Metal1 to Metal5; grid on Metal5 and TopMetal1; TopMetal2 left to the SoC
+   * - static drop
+     - 3% of the supply per rail at full-load activity
+
+Pipeline
+--------
+
+A detection passes ingest, gather, beam, refine and result. Stages hand over through registers and never stall a
+neighbour in the middle of a detection.
+
+.. list-table:: Stage schedule (unit benches in tests/units; rates from bench run ``test=workload``)
+   :header-rows: 1
+
+   * - stage
+     - unit
+     - cycles per detection
+   * - ingest
+     - ``sd_ingest``
+     - 16 beats, plus a cycle for each gather read that meets a write
+   * - gather
+     - ``sd_gather``
+     - 39 from taking the descriptor to the last snapshot-buffer write
+   * - beam
+     - ``sd_fft``
+     - 232 from taking the entry to the peak (6 stages of 32 butterflies, 6 cycles of drain each); a new entry every
+       222 cycles
+   * - refine
+     - ``sd_newton``
+     - 65 per iteration (32 element cycles, 7 of pipeline, 10 of scaling and products, 15 of division and update);
+       196 from peak to result with three iterations
+   * - result
+     - ``sd_result``
+     - 1
+
+The slowest stage is the beam unit, so the block sustains one detection every 222 cycles (bench figure
+``cycles_per_detection``), 34 cycles inside the 256-cycle budget. The snapshot buffer's two entries carry one
+detection each; the loop figure, which leaves out waits on the other entry, reads 430 cycles of the 480 allowed.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - role
+     - macro
+     - count
+     - size (um)
+   * - snapshot store
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 8
+     - 784.48 x 118.78
+   * - FFT banks and descriptor ring
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 2
+     - 702.83 x 136.97
+   * - sine and cosine tables
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 2
+     - 416.64 x 118.78
+
+The macros cover 1.037 mm2. Clock to read data is 5.2 ns at the slow corner, so every read lands in a flip-flop at
+the macro's pins with no logic before it. The wrappers tie the BIST pins off, ``A_DLY`` and ``B_DLY`` to 1 and the
+bit masks to all ones.
+
+Floorplan
+---------
+
+The outline is sized at synthesis from the scan-mapped cell area (every flip-flop counted as its scan twin, review
+item DR-9) plus the macro area at 45% utilization over the L. ``flow/outline.py`` computes the side S from the
+synthesis report. The L's core area is ``S^2 (1 - 0.4 x 0.45) = 0.82 S^2``.
+
+* The die is square. The notch (x 0.6S to S, y 0.55S to S) is closed by a hard placement blockage and routing
+  obstructions on every layer, and holds no row, strap or pin.
+* Store column: the 8 store banks lie flush with the west and north core edges in 4 facing pairs, lower bank pins up,
+  upper bank pins down, around a 60 um channel; pairs lie 20 um apart. The channel side has a 10 um halo, which leaves
+  40 um of rows for each pair's 128 capture flip-flops and its 4:1 selection (``gen_pair[p].u_pair``).
+* Gather sits east of the column's channel mouths; ingest in the south-west under the column, with the ``snap_``
+  pins on the west edge below it.
+* The two FFT banks lie under the notch, flush with the east core edge, facing each other across a 190 um band for
+  the butterfly and peak search. Bank 0 is flush with the notch's south edge.
+* Refine is in the south-east, with table B flush with the east edge, pins up. Result, snapshot buffer and register
+  block lie between gather and refine by the south edge; table A lies between gather and refine. ``res_``, ``csr_``,
+  clock, reset and scan pins are on the south edge.
+
+Clocks and modes
+----------------
+
+* ``clk_core`` and ``clk_csr`` are asynchronous. The register port crossing has two 2-flop synchronizers (request
+  into ``clk_core``, acknowledge back); address, write data and read data are held and qualified by them. Each
+  crossing is bounded by ``set_max_delay -ignore_clock_latency 7.30`` with no hold check.
+* Port budgets count from the mean clock arrival at the registers (``at_mean_arrival``).
+* Shift mode holds ``scan_en`` and ``test_mode`` at 1 by case analysis, runs ``clk_core`` at 40.0 ns and clocks
+  the register block from ``clk_core`` through the test clock mux. The flow times shift paths with the functional
+  constraints and both test pins free, so that shift paths get hold repair.
+* Clock gates (``sg13g2_slgcp_1``) sit in the RTL on every register bank with an enable; their test enable is
+  ``scan_en``.
+
+Power
+-----
+
+Metal1 followpins, Metal5 horizontal straps and TopMetal1 vertical straps as the block's supply pins; macro grids of
+Metal5 straps across each SRAM's Metal4 supply pins. The block's drop target is 3% of the supply per rail.

@@ -1,0 +1,100 @@
+# places the 12 memories and their keep-outs; reads the floorplan database, writes placed macros and blockages
+source $::env(FLOW_SCRIPTS)/floorplan_util.tcl
+
+set store_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set fft_master RM_IHPSG13_2P_256x32_c2_bm_bist
+set table_master RM_IHPSG13_1P_256x32_c2_bm_bist
+
+# channel and band widths from the floorplan plan
+set store_channel 60.0
+set store_pair_gap 20.0
+set store_channel_halo 10.0
+set fft_band 190.0
+set pin_edge_halo 40.0
+set side_halo 5.0
+
+proc macro_size {inst} {
+  set master [$inst getMaster]
+  return [list [floorplan::to_um [$master getWidth]] [floorplan::to_um [$master getHeight]]]
+}
+
+proc place {inst x y orient} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+}
+
+# hard placement keep-out around a macro: left bottom right top margins in microns, clipped to the core
+proc keep_out {inst margins} {
+  lassign [floorplan::core] cx0 cy0 cx1 cy1
+  lassign $margins left bottom right top
+  set box [$inst getBBox]
+  set x0 [expr {max($cx0, [floorplan::to_um [$box xMin]] - $left)}]
+  set y0 [expr {max($cy0, [floorplan::to_um [$box yMin]] - $bottom)}]
+  set x1 [expr {min($cx1, [floorplan::to_um [$box xMax]] + $right)}]
+  set y1 [expr {min($cy1, [floorplan::to_um [$box yMax]] + $top)}]
+  create_blockage -region [list $x0 $y0 $x1 $y1]
+}
+
+proc require {insts count what} {
+  if {[llength $insts] != $count} {
+    utl::error FLW 900 "expected $count $what, found [llength $insts]"
+  }
+}
+
+lassign [floorplan::core] core_x0 core_y0 core_x1 core_y1
+lassign [floorplan::notch] notch_x0 notch_y0
+
+set banks [floorplan::find_macros $store_master {^u_store\.gen_bank\[\d+\]\.u_bank\.u_macro$}]
+set fft_banks [floorplan::find_macros $fft_master {^u_fft\.u_bank[01]\.u_macro$}]
+set table_a [floorplan::find_macros $table_master {^u_sincos\.u_table_a\.u_macro$}]
+set table_b [floorplan::find_macros $table_master {^u_sincos\.u_table_b\.u_macro$}]
+require $banks 8 "snapshot store banks"
+require $fft_banks 2 "FFT banks"
+require $table_a 1 "sine/cosine table A"
+require $table_b 1 "sine/cosine table B"
+
+# snapshot store column
+# Flush with the west and north core edges. Banks 2p and 2p+1 face each other across pair p's channel:
+# the lower bank mirrored (pins up), the upper bank upright (pins down). Pair 0 is the lowest, by ingest.
+lassign [macro_size [lindex $banks 0]] store_width store_height
+set pair_height [expr {2 * $store_height + $store_channel}]
+set column_bottom [expr {$core_y1 - 4 * $pair_height - 3 * $store_pair_gap}]
+for {set pair 0} {$pair < 4} {incr pair} {
+  set lower_y [expr {$column_bottom + $pair * ($pair_height + $store_pair_gap)}]
+  set upper_y [expr {$lower_y + $store_height + $store_channel}]
+  set lower [lindex $banks [expr {2 * $pair}]]
+  set upper [lindex $banks [expr {2 * $pair + 1}]]
+  place $lower $core_x0 $lower_y MX
+  place $upper $core_x0 $upper_y R0
+  keep_out $lower [list 0 $side_halo $side_halo $store_channel_halo]
+  keep_out $upper [list 0 $store_channel_halo $side_halo $side_halo]
+  if {$pair < 3} {
+    # the gap between back-to-back pairs is a routing corridor only
+    set gap_y0 [expr {$upper_y + $store_height}]
+    create_blockage -region [list $core_x0 $gap_y0 [expr {$core_x0 + $store_width + $side_halo}] \
+      [expr {$gap_y0 + $store_pair_gap}]]
+  }
+}
+
+# FFT banks under the notch, flush with the east core edge, facing across the butterfly band.
+# Bank 0 is flush with the notch's south edge, pins down; bank 1 below the band, pins up.
+lassign [macro_size [lindex $fft_banks 0]] fft_width fft_height
+set fft_x [expr {$core_x1 - $fft_width}]
+set bank0_y [expr {$notch_y0 - $fft_height}]
+set bank1_y [expr {$bank0_y - $fft_band - $fft_height}]
+place [lindex $fft_banks 0] $fft_x $bank0_y R0
+place [lindex $fft_banks 1] $fft_x $bank1_y MX
+keep_out [lindex $fft_banks 0] [list $side_halo $pin_edge_halo 0 0]
+keep_out [lindex $fft_banks 1] [list $side_halo $side_halo 0 $pin_edge_halo]
+
+# table B in the south-east corner, flush with the east and south core edges, pins up to refine
+lassign [macro_size $table_b] table_width table_height
+place $table_b [expr {$core_x1 - $table_width}] $core_y0 MX
+keep_out $table_b [list $side_halo 0 0 $pin_edge_halo]
+
+# table A central, between the gather strip and refine, by the snapshot buffer; pins down to the
+# snapshot buffer and refine below it
+set table_a_x [floorplan::snap [expr {0.40 * ($core_x1 - $core_x0) + $core_x0}] 0.48]
+set table_a_y [floorplan::snap [expr {0.33 * ($core_y1 - $core_y0) + $core_y0}] 0.42]
+place $table_a $table_a_x $table_a_y R0
+keep_out $table_a [list $side_halo $pin_edge_halo $side_halo $side_halo]

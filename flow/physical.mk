@@ -1,0 +1,33 @@
+# floorplan: outline from the scan-mapped synthesis area, written by flow/outline.py
+-include $(FLOW_BUILD)/outline.mk
+export MAKE_TRACKS = $(FLOW_SCRIPTS)/make_tracks.tcl
+export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan_notch.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_place.tcl
+export MACRO_PLACE_HALO = 10 10
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/rows.tcl
+export PRE_PDN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.60
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/store_capture.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/supply_connect.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+
+# timing repair
+export SETUP_SLACK_MARGIN = 0.0
+export HOLD_SLACK_MARGIN = 0.03
+export TNS_END_PERCENT = 100
+
+# clock tree: the kit's fanout limit of 8 binds clock nets too
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
+
+# routing: signals on Metal2 to Metal5
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_layers.tcl
