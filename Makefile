@@ -5,7 +5,7 @@ SIGNOFF_CONFIG := signoff/senna_doa.toml
 
 include Makefile.flow
 
-.PHONY: all model-test vectors vectors-check bench mutants coverage ci
+.PHONY: all model-test vectors vectors-check bench function mutants coverage ci
 
 all: ci
 
@@ -22,6 +22,10 @@ vectors-check:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-bench
 
+# the function checks that CI holds: bench, coverage and mutants
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-function
+
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff-mutants
 
@@ -29,4 +33,4 @@ coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage --out build/signoff-coverage
 
 # what CI runs on every landing
-ci: model-test vectors-check bench ci-flow
+ci: model-test vectors-check function ci-flow
