@@ -4,7 +4,8 @@ Design review
 The implementation plan was reviewed before design work by reading it against the requirements and working concrete
 cases through it. A second reading of the plan and the requirements found four more cases (R2-1 to R2-4). Each row
 gives the failing case, its severity, the fix, and the test or run that shows the fault absent, with its state at the
-commit that the README names.
+commit that the README names. The snapshot-buffer loop figure leaves out waits on the other entry (specification,
+section "Pipeline and throughput"); measured from the first write it reads 595 cycles at start-up.
 
 First review
 ------------
@@ -24,7 +25,7 @@ First review
      - high
      - The descriptor is read once, at gather. ID and Doppler bin travel with the snapshot-buffer entry (tag).
      - Bench run ``test=backpressure``: ``res_ready`` low for 5,000 cycles with the detector ahead, then random;
-       every ID and Doppler field compared with the model in order.
+       every ID and Doppler field compared with the model in order. Passes.
    * - DR-2
      - Butterflies use all four bank ports in blocks, so a descriptor waits 64 to 192 cycles and a burst overruns a
        single holding register.
@@ -32,32 +33,33 @@ First review
      - Ring in FFT bank 0 words 128 to 255, written in free cycles from a 16-entry queue; two descriptors prefetched;
        wait bound 256 cycles.
      - Bench run ``test=burst`` (128 detections at line rate); RTL assertions on queue overflow and wait; figure
-       ``desc_wait_max``.
+       ``desc_wait_max``. Passes; 65 cycles at most.
    * - DR-3
      - Two snapshot-buffer entries must carry gather, beam and refine within 512 cycles; 486 planned cycles and any
        gather wait give 275 cycles a detection.
      - high
      - Entry freed at refine's last element read (bound 480 cycles); descriptors prefetched.
      - Figures ``snapbuf_loop_cycles`` (every run) and ``cycles_per_detection`` (``test=workload``); RTL assertion on
-       the loop bound.
+       the loop bound. Passes; 430 and 222 cycles.
    * - DR-4
      - A radix-2 divider takes 32 cycles for two quotients, so an iteration takes 83 cycles.
      - high
      - Radix-4 divider, both quotients within 16 cycles, saturating on a singular or tiny determinant.
      - Figure ``newton_iter_cycles`` in every run (limit 68); ``test=edges`` singular cases; placed timing of the
-       divider at the slow corner.
+       divider at the slow corner. 65 cycles; singular cases pass; the divider is not among the failing placed paths.
    * - DR-5
      - Store channels of 60 um with 40 um halos leave no rows, so capture flops move to the channel mouth and read
        data runs about 795 um.
      - high
      - Column flush with the west and north core edges; 10 um halo on the channel side.
      - Floorplan check of placeable rows in each channel (at least 26 um); capture flops in their channel after
-       placement; no ``max_capacitance`` violation on read data.
+       placement; no ``max_capacitance`` violation on read data. Rows 34.0 to 37.8 um (trial P2); flop positions and
+       capacitance not checked yet.
    * - DR-6
      - With two rotator lanes, table A has two masters without a rule, and table A by gather lies 2.3 mm from refine.
      - medium
      - Refine has priority on table A, gather retries; table A placed centrally.
-     - Needed only with ``ROT_LANES`` = 2 (see the README for the lane count built); RTL assertion on the table wait.
+     - Needed only with ``ROT_LANES`` = 2 (see the README for the lane count built); RTL assertion on the table wait. One lane is built, so the case does not arise.
    * - DR-7
      - Leaves built to a fanout of 8 leave no room for an ECO flop, and constant reserved bits vanish in synthesis.
      - medium
@@ -69,12 +71,12 @@ First review
      - high
      - ``snap_last`` closes a detection; framing errors discard the slot and set a sticky bit.
      - Bench runs ``test=framing``, ``test=reset`` and ``test=clear`` (reset and clear before each beat position);
-       model unit tests of the framing rules.
+       model unit tests of the framing rules. Pass.
    * - DR-9
      - An outline sized from the plain netlist opens at 46.7% once scan flops replace plain ones.
      - medium
      - Outline sized from the scan-mapped cell area.
-     - Utilization check over the L on the first placed database after scan replacement.
+     - Utilization check over the L on the first placed database after scan replacement. 43.98% (trial P2).
 
 Second review
 -------------
@@ -95,19 +97,19 @@ Second review
      - The phase keeps 12 fractional bits, and a first-order correction with 8 of them is applied to every table
        value. The azimuth keeps 16 fractional bits, because an azimuth step of 1/1024 bin is worth about 0.1 Doppler
        bin through the array geometry.
-     - Model unit test: targets at +0.08 and -0.08 bin resolved within 0.03 bin; bench vectors include such targets.
+     - Model unit test: targets at +0.08 and -0.08 bin resolved within 0.03 bin; bench vectors include such targets. Pass.
    * - R2-2
      - The order of the 32 elements was not defined, and the bank-major stream suggests 4r+m where the array needs
        8m+r.
      - high
      - The element index is 8m+r, stated once in the specification and used by gather, beam, refine and the model.
-     - Model unit tests with plane waves on the 8m+r array; the integration notes state the antenna geometry assumed.
+     - Model unit tests with plane waves on the 8m+r array; the integration notes state the antenna geometry assumed. Pass.
    * - R2-3
      - After an early ``snap_last`` ingest resynchronized on the next ``snap_last`` and so dropped the good detection
        that followed.
      - medium
      - An early ``snap_last`` starts a new detection on the next beat; only a missing ``snap_last`` resynchronizes.
-     - Model unit tests of each framing rule; bench run ``test=framing``.
+     - Model unit tests of each framing rule; bench run ``test=framing``. Pass.
    * - R2-4
      - With both later revisions the convergence flag could test the step register, which holds the unclamped or
        zero step rather than the one applied.

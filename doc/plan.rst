@@ -3,7 +3,7 @@ Senna-DOA implementation plan
 
 Senna-DOA is built as one flat block in IHP SG13G2 with 12 of the kit's SRAM macros. This document derives the
 pipeline schedule, the floorplan, the clocking and the power grid from the functional specification and the block's
-targets. Figures name the run that made them (see ``runs/runs.rst``).
+targets. Figures name the run that made them, as listed in the run table (Runs).
 
 Targets
 -------
