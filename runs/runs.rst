@@ -118,3 +118,32 @@ compared with the unmutated design in every cycle and found identical. The reaso
    * - 92
      - ``sd_snapbuf.sv:154``, loop event in the cycle of a clear
      - only the performance figure of a detection lost to the clear changes; the ports cannot show the cycle
+
+R4: the project's own checks on bad inputs
+------------------------------------------
+
+Each floorplan check was run once on a database damaged on purpose (a cell moved into the notch and a pin moved onto
+the north edge; store channels built with 40 um halos) and failed as it should:
+
+.. code-block:: text
+
+   FAIL notch: instance u_csr/_361_ (sg13g2_nor4_1) lies in it
+   FAIL notch: pin csr_ack lies on its edge
+   notch: FAIL (2 findings)
+   FAIL channels: channel 2 has 0.00 um of placeable rows
+   FAIL channels: channel 3 has 0.00 um of placeable rows
+   channels: FAIL
+
+On trial P2 the same checks read:
+
+.. code-block:: text
+
+   utilization: cells 1020284 um2 + memories 1036955 um2 over the L 4678006 um2 = 43.98% (limit 45.0%)
+   channel 0: 60.00 um between banks, 34.02 um of placeable rows (at least 26.0)
+   notch: x 1446.00..2410.00 um, y 1325.50..2410.00 um
+   notch: PASS
+   scan: 8 chains of 898 898 898 899 898 898 898 899 flops, 7186 scan flops
+   floorplan: PASS
+
+The damaged databases were made by scratch scripts that are not kept, so this demonstration is not repeated by CI.
+The utilization check's failing case was not run in this form.
