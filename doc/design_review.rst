@@ -53,7 +53,7 @@ First review
      - high
      - Column flush with the west and north core edges; 10 um halo on the channel side.
      - Floorplan check of placeable rows in each channel (at least 26 um); capture flops in their channel after
-       placement; no ``max_capacitance`` violation on read data. Rows 34.0 to 37.8 um (trial P2); flop positions and
+       placement; no ``max_capacitance`` violation on read data. Rows 34.0 to 37.8 um (run P3); flop positions and
        capacitance not checked yet.
    * - DR-6
      - With two rotator lanes, table A has two masters without a rule, and table A by gather lies 2.3 mm from refine.
@@ -76,7 +76,7 @@ First review
      - An outline sized from the plain netlist opens at 46.7% once scan flops replace plain ones.
      - medium
      - Outline sized from the scan-mapped cell area.
-     - Utilization check over the L on the first placed database after scan replacement. 43.98% (trial P2).
+     - Utilization check over the L on the first placed database after scan replacement. 44.70% (run P3).
 
 Second review
 -------------

@@ -39,6 +39,17 @@ unless a row says otherwise. Cells are those of synthesis, buffers and ties asid
      - 66,806 (71,151 in all)
      - 2,410
 
+   * - P3
+     - commit ``0a963c8`` from a clean checkout (``.ci/run``), 8 threads
+     - detailed placement
+     - -0.34
+     - -2.14
+     - not read
+     - not read
+     - not run
+     - 66,807 (71,151 in all)
+     - 2,390
+
 The flow's own record, which uses the flow SDC (``scan_en`` and ``test_mode`` free), read -2.55 ns for P1. That figure
 includes reset recovery and ``scan_en`` paths that functional mode holds constant (record R2).
 
@@ -68,7 +79,13 @@ The remaining worst path starts at the refiner's element index register and spen
 snapshot buffer's 64:1 read select before 1.0 ns of multiplexer and 1.9 ns of operand selection. A registered,
 replicated select per entry half or a one-hot decoded index would remove most of the tree; that is RTL work for the
 next run. P2 was run outside the stage scripts with 6 threads; ``make place`` now carries the setting at its pinned 8
-threads.
+threads, and P3 is that run from a clean checkout. Its outline is 20 um smaller, because the Booth netlist's
+scan-mapped area sizes it, and its worst paths are the same two structures:
+
+.. code-block:: text
+
+   u_newton/gen_lane[0].u_multiply/factor_a_q[77]$_DFF_PN0_/D    6.72    7.05   -0.34 (VIOLATED)
+   u_newton/u_combine/hab[0]$_DFF_PN0_/D                         6.74    7.07   -0.33 (VIOLATED)
 
 R2: flow SDC and the test pins
 ------------------------------
@@ -134,7 +151,7 @@ the north edge; store channels built with 40 um halos) and failed as it should:
    FAIL channels: channel 3 has 0.00 um of placeable rows
    channels: FAIL
 
-On trial P2 the same checks read:
+On P2 the same checks read (P3 reads 44.70% utilization, the same channels and chains):
 
 .. code-block:: text
 

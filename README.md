@@ -8,7 +8,7 @@ iterations.
 
 ![placed design](doc/images/placed.png)
 
-The picture shows the placed design of trial P2 (run table, Runs) (store column in the north-west with its
+The picture shows the placed design of run P3 (run table, Runs) (store column in the north-west with its
 channels, FFT banks under the closed north-east notch, tables A and B, standard cells in blue).
 
 **State: not signed off.** The RTL, model and bench are complete at full size and pass; the flow reaches detailed
@@ -16,7 +16,7 @@ placement. Clock tree, routing, GDS and the whole sign-off run are not built yet
 
 ## Targets and results
 
-Figures from commit `f6131b5` (RTL, constraints and flow settings) and the runs named in the run table (Runs).
+Figures from commit `0a963c8` (RTL, constraints and flow settings as in `f6131b5`), whose CI run from a clean checkout made run P3, and from the bench runs of the same commit.
 
 | target | requirement | measured | run |
 |---|---|---|---|
@@ -24,13 +24,14 @@ Figures from commit `f6131b5` (RTL, constraints and flow settings) and the runs 
 | refiner iteration | 68 cycles | 65 cycles | bench, every run, `bench_max_newton_iter_cycles` |
 | snapshot-buffer loop | 480 cycles | 430 cycles | bench, every run |
 | descriptor wait | 256 cycles | 65 cycles | bench, every run |
-| cells at synthesis | about 31,000 (`ROT_LANES` 1 or 2) | 66,806 with `ROT_LANES` = 1, buffers and ties aside (71,151 in all) | synthesis of trial P2 |
-| core clock, placed | 7.30 ns, worst slack -0.37 ns or better at placement | -0.32 ns (functional mode, slow corner, scan flops, 5% derate, 0.22 ns uncertainty, placement parasitics) | trial P2 |
-| utilization over the L | 45% at the start | 43.98% (scan-mapped cells plus macros over the L core) | trial P2, `scripts/check_utilization.py` |
-| outline | L, notch 40% x 45% | die 2,410 x 2,410 um, notch x 1,446 to 2,410 um, y 1,325.5 to 2,410 um | trial P2 |
-| store channels | at least 26 um of rows (DR-5) | 34.0, 37.8, 37.8, 37.8 um | trial P2, `scripts/check_channels.py` |
-| scan | 8 chains within 1% | 8 chains of 898 or 899 flops | trial P2, `scripts/check_floorplan.py` |
-| hold, IR drop, DRC, LVS | sign-off | not run | |
+| cells at synthesis | about 31,000 (`ROT_LANES` 1 or 2) | 66,807 with `ROT_LANES` = 1, buffers and ties aside (71,151 in all) | synthesis of P3 |
+| core clock, placed | 7.30 ns, worst slack -0.37 ns or better at placement | -0.34 ns (functional mode, slow corner, scan flops, 5% derate, 0.22 ns uncertainty, placement parasitics) | P3 |
+| utilization over the L | 45% at the start | 44.70% (scan-mapped cells plus macros over the L core) | P3, `scripts/check_utilization.py` |
+| outline | L, notch 40% x 45% | die 2,390 x 2,390 um, notch x 1,434 to 2,390 um, y 1,314.5 to 2,390 um | P3 |
+| store channels | at least 26 um of rows (DR-5) | 34.0, 37.8, 37.8, 37.8 um | P3, `scripts/check_channels.py` |
+| scan | 8 chains within 1% | 8 chains of 898 or 899 flops | P3, `scripts/check_floorplan.py` |
+| static drop | 3% per rail | 0.51% (VDD), 0.29% (VSS), an estimate from the flow's own power figure at placement, not the workload's activity | P3, `flow/power_grid_check.tcl` |
+| hold, DRC, LVS, sign-off drop | sign-off | not run | |
 
 `ROT_LANES` is 1. A second lane adds about 21,000 cells to the refiner (unit synthesis of `sd_newton`) and is not
 needed for throughput. The cell count is 2.2 times the plan's 31,000. Most of it is arithmetic that the specification
@@ -56,9 +57,9 @@ Closed at this commit:
 
 Open:
 
-* Placed worst slack is -0.32 ns. The worst path runs from the refiner's element index through the snapshot
-  buffer's 64:1 read multiplexer (4.1 ns of select fan-out buffering) into a multiplier operand register; the next is
-  gather's derotator multiply. Both are RTL structure (Runs, record R1).
+* Placed worst slack is -0.34 ns. The worst paths run from the refiner's entry and element selects through the
+  snapshot buffer's 64:1 read multiplexer (about 4 ns of select fan-out buffering) into a multiplier operand
+  register, and through the Hessian scaling in the refiner's combine stage. Both are RTL structure (Runs, record R1).
 * With the flow SDC, which leaves `scan_en` free so that shift paths get hold repair, `scan_en` fan-out to scan
   enables reads -0.76 ns against the functional clock and a 3.65 ns input budget. The flow SDC needs the shift budget
   on that input; sign-off's functional mode holds `scan_en` at 0 and does not see it.
