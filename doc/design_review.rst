@@ -97,7 +97,8 @@ Second review
      - The phase keeps 12 fractional bits, and a first-order correction with 8 of them is applied to every table
        value. The azimuth keeps 16 fractional bits, because an azimuth step of 1/1024 bin is worth about 0.1 Doppler
        bin through the array geometry.
-     - Model unit test: targets at +0.08 and -0.08 bin resolved within 0.03 bin; bench vectors include such targets. Pass.
+     - Model unit test: targets at +0.08 and -0.08 bin resolved within 0.03 bin. Passes. The bench compares the RTL with
+       the model bit for bit on random residuals; no bench case places a target at exactly 0.08 bin.
    * - R2-2
      - The order of the 32 elements was not defined, and the bank-major stream suggests 4r+m where the array needs
        8m+r.
