@@ -133,5 +133,13 @@ Clocks and modes
 Power
 -----
 
-Metal1 followpins, Metal5 horizontal straps and TopMetal1 vertical straps as the block's supply pins; macro grids of
-Metal5 straps across each SRAM's Metal4 supply pins. The block's drop target is 3% of the supply per rail.
+Metal1 followpins and TopMetal1 vertical straps, each net every 75.6 um, form the block's grid and supply pins.
+Metal5 carries only the macro grids: straps 2.0 um wide every 30 um across each SRAM's Metal4 supply pins (VDD!,
+VDDARRAY!, VSS!). Metal5 straps over the standard cells cover the other net's via stacks, and the grid generator then
+stops (PDN-0179), so the plan's Metal5 straps are kept to the macros. The drop target is 3% of the supply per rail.
+
+For 200 mW (150 mA a rail, up to 0.4 A/mm2 where cells are packed to 65%), a Metal1 rail of 0.307 ohm/um between
+TopMetal1 straps 75.6 um apart drops 0.66 mV, a 57 um dead end at the core edge 1.5 mV and the via stack 2.7 mV,
+about a seventh of the 36 mV budget. The flow's check at placement (run P3) reads 0.51% on VDD with a uniform
+activity of 0.2. With activity propagated from the inputs it read 403 mW and a 10.4% hot spot at the FFT butterfly
+by the east core edge. The workload's activity at sign-off decides which estimate holds; it has not been run.

@@ -17,3 +17,41 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+[files]
+synth = "build/flow/orfs/results/ihp-sg13g2/senna_doa/base/1_2_yosys.v"
+odb = "build/flow/orfs/results/ihp-sg13g2/senna_doa/base/6_final.odb"
+gds = "build/flow/orfs/results/ihp-sg13g2/senna_doa/base/6_final.gds"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace plain flops before the supply grid and are stitched into 8 chains after global placement; scan_out is tied low in the RTL"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses both reset synchronizers in shift; the tester holds rst_n inactive while chains shift"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "an outside pin; asserts asynchronously, released through u_reset_core and u_reset_csr"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr.u_front.request", "u_csr.acknowledge_q"]
+reason = "register-port handshake: the request enters clk_core through u_csr.u_request_sync, the acknowledge returns to clk_csr through u_csr.u_front.u_acknowledge_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.u_front.held_write", "u_csr.u_front.held_addr", "u_csr.u_front.held_wdata"]
+reason = "held by the clk_csr front end from the request until the acknowledge; clk_core takes them only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.read_data_q"]
+reason = "read data held in clk_core while the acknowledge is high; the front end captures it through a clock gate enabled from the synchronized acknowledge"

@@ -63,7 +63,14 @@ Open:
 * With the flow SDC, which leaves `scan_en` free so that shift paths get hold repair, `scan_en` fan-out to scan
   enables reads -0.76 ns against the functional clock and a 3.65 ns input budget. The flow SDC needs the shift budget
   on that input; sign-off's functional mode holds `scan_en` at 0 and does not see it.
-* Clock tree, routing, GDS and the whole sign-off run in both modes; hold at the fast corner; IR drop.
+* Clock tree, routing, GDS and the whole sign-off run in both modes; hold at the fast corner (-0.60 ns before hold
+  repair at placement).
+* IR drop: the placed estimate of 0.51% assumes a uniform activity of 0.2; with activity propagated from the inputs
+  the tool read a 10.4% hot spot at the FFT butterfly. Only the workload's activity at sign-off settles it.
+* Global route has not been run, so congestion in the store column and its channel mouths (review item DR-5) is not
+  known; the placer's routability mode ended at a congestion figure of 1.118.
+* The outline moved between 2,390 and 2,410 um as the RTL changed; it is frozen with `OUTLINE_FIXED_SIDE` at RTL
+  freeze.
 * The plan's cell figure (above). RTL is not frozen.
 * Mutant survivors that leave every port trace unchanged are listed with their reasoning in the run records (Runs, record R3).
 
