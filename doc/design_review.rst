@@ -60,7 +60,8 @@ First review
    * - DR-6
      - With two rotator lanes, table A has two masters without a rule, and table A by gather lies 2.3 mm from refine.
      - medium
-     - Refine has priority on table A, gather retries; table A placed centrally.
+     - Refine has priority on table A, gather retries; table A placed beside refine, under FFT bank 1 (placed
+       centrally, it split refine's rotator across it, Runs, record R7).
      - Needed only with ``ROT_LANES`` = 2 (see the README for the lane count built); RTL assertion on the table wait. One lane is built, so the case does not arise.
    * - DR-7
      - Leaves built to a fanout of 8 leave no room for an ECO flop, and constant reserved bits vanish in synthesis.

@@ -119,10 +119,12 @@ synthesis report. The L's core area is ``S^2 (1 - 0.4 x 0.45) = 0.82 S^2``.
   channels along their rows (182 nets, 364 buffers).
 * Gather sits east of the column's channel mouths; ingest in the south-west under the column, with the ``snap_``
   pins on the west edge below it.
-* The two FFT banks lie under the notch, flush with the east core edge, facing each other across a 190 um band for
-  the butterfly and peak search. Bank 0 is flush with the notch's south edge.
-* Refine is in the south-east, with table B flush with the east edge, pins up. Result, snapshot buffer and register
-  block lie between gather and refine by the south edge; table A lies between gather and refine. ``res_``, ``csr_``,
+* The two FFT banks lie under the notch, flush with the east core edge, facing each other across a 420 um band for
+  the butterfly, capture and peak search. The band holds their 0.14 mm2 of cells at the placer's 60% density over
+  the banks' 703 um width, inside the two 40 um pin-edge keep-outs. Bank 0 is flush with the notch's south edge.
+* Refine is in the south-east, between table A, which lies under FFT bank 1 flush with the east edge with its pins
+  down, and table B, flush with the east edge, pins up. Result, snapshot buffer and register block lie between
+  gather and refine by the south edge. ``res_``, ``csr_``,
   clock, reset and scan pins are on the south edge.
 
 Clocks and modes

@@ -10,9 +10,11 @@ import check_utilization
 import layout_geometry as geometry
 
 GRID = 0.005
+# macros move up or down by less than a horizontal track so that a track crosses their pin row
+TRACK = 0.42
 STORE_CHANNEL = 100.0
 STORE_PAIR_GAP = 20.0
-FFT_BAND = 190.0
+FFT_BAND = 420.0
 CHANNEL_HALO = 10.0
 CHANNEL_MOUTH = 40.0
 PIN_EDGE_HALO = 40.0
@@ -43,6 +45,10 @@ class Findings:
 
 def near(a, b):
     return abs(a - b) <= geometry.EPSILON
+
+
+def near_track(a, b, tracks=1):
+    return abs(a - b) < tracks * TRACK
 
 
 def on_grid(value):
@@ -87,15 +93,17 @@ def memories(facts, findings):
         if inst["kind"] == "block":
             findings.check(all(on_grid(value) for value in inst["box"]), f"{inst['name']}: off the manufacturing grid")
             findings.check(inst["status"] in ("FIRM", "LOCKED"), f"{inst['name']}: placement status {inst['status']}")
+            findings.check(not inst["off_track_pins"],
+                           f"{inst['name']}: {inst['off_track_pins']} signal pins that no horizontal track crosses")
 
     pairs = geometry.store_channels(facts)
     banks = [bank for lower, upper, channel in pairs for bank in (lower, upper)]
     findings.check(all(near(bank["box"][0], core[0]) for bank in banks), "store column is not flush with the west core edge")
-    findings.check(near(max(bank["box"][3] for bank in banks), core[3]), "store column is not flush with the north core edge")
+    findings.check(near_track(max(bank["box"][3] for bank in banks), core[3]), "store column is not flush with the north core edge")
     for pair, (lower, upper, channel) in enumerate(pairs):
         findings.check(geometry.pin_edge(facts, lower) == "top", f"store pair {pair}: lower bank's pins do not face up")
         findings.check(geometry.pin_edge(facts, upper) == "bottom", f"store pair {pair}: upper bank's pins do not face down")
-        findings.check(near(channel[3] - channel[1], STORE_CHANNEL),
+        findings.check(near_track(channel[3] - channel[1], STORE_CHANNEL, 2),
                        f"store pair {pair}: channel {channel[3] - channel[1]:.2f} um, not {STORE_CHANNEL:.0f}")
         keep_out(facts, findings, lower, CHANNEL_HALO)
         keep_out(facts, findings, upper, CHANNEL_HALO)
@@ -109,30 +117,32 @@ def memories(facts, findings):
                                     f"its channel and mouth, e.g. {outside[:1]}")
         if pair:
             gap = lower["box"][1] - pairs[pair - 1][1]["box"][3]
-            findings.check(near(gap, STORE_PAIR_GAP), f"store pairs {pair - 1} and {pair}: {gap:.2f} um apart")
+            findings.check(near_track(gap, STORE_PAIR_GAP, 2), f"store pairs {pair - 1} and {pair}: {gap:.2f} um apart")
 
     fft = geometry.fft_banks(facts)
     if findings.check(len(fft) == 2, f"expected 2 FFT banks, found {len(fft)}"):
         bank0, bank1 = fft
-        findings.check(near(bank0["box"][3], notch[1]), "FFT bank 0 is not flush with the notch's south edge")
+        findings.check(near_track(bank0["box"][3], notch[1]), "FFT bank 0 is not flush with the notch's south edge")
         findings.check(all(near(bank["box"][2], core[2]) for bank in fft), "FFT banks are not flush with the east core edge")
         findings.check(geometry.pin_edge(facts, bank0) == "bottom", "FFT bank 0's pins do not face the band")
         findings.check(geometry.pin_edge(facts, bank1) == "top", "FFT bank 1's pins do not face the band")
         band = bank0["box"][1] - bank1["box"][3]
-        findings.check(near(band, FFT_BAND), f"FFT band is {band:.2f} um, not {FFT_BAND:.0f}")
+        findings.check(near_track(band, FFT_BAND, 2), f"FFT band is {band:.2f} um, not {FFT_BAND:.0f}")
         keep_out(facts, findings, bank0, PIN_EDGE_HALO)
         keep_out(facts, findings, bank1, PIN_EDGE_HALO)
 
     table_a, table_b = geometry.tables(facts)
     if findings.check(len(table_a) == 1 and len(table_b) == 1, "expected one table A and one table B"):
         table_a, table_b = table_a[0], table_b[0]
-        findings.check(near(table_b["box"][2], core[2]) and near(table_b["box"][1], core[1]),
+        findings.check(near(table_b["box"][2], core[2]) and near_track(table_b["box"][1], core[1]),
                        "table B is not in the south-east corner, flush with the east and south core edges")
         findings.check(geometry.pin_edge(facts, table_b) == "top", "table B's pins do not face up")
         keep_out(facts, findings, table_b, PIN_EDGE_HALO)
-        box = table_a["box"]
-        clear = min(box[0] - core[0], box[1] - core[1], core[2] - box[2], core[3] - box[3])
-        findings.check(clear >= PIN_EDGE_HALO, f"table A is {clear:.1f} um from a core edge, not central")
+        findings.check(geometry.pin_edge(facts, table_a) == "bottom", "table A's pins do not face down")
+        findings.check(near(table_a["box"][2], core[2]), "table A is not flush with the east core edge")
+        if len(fft) == 2:
+            gap = fft[1]["box"][1] - table_a["box"][3]
+            findings.check(0 <= gap < 10.0, f"table A is {gap:.2f} um below FFT bank 1, not against it")
         keep_out(facts, findings, table_a, PIN_EDGE_HALO)
 
 

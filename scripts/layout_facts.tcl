@@ -116,6 +116,27 @@ proc trace_chain {index} {
   return [list $flops ""]
 }
 
+# signal pins of a macro that no horizontal track crosses: the router finds no access to them
+set pin_tracks [$block findTrackGrid [[ord::get_db_tech] findLayer Metal3]]
+set track_y [$pin_tracks getGridY]
+set track_first [lindex $track_y 0]
+set track_step [expr {[lindex $track_y 1] - $track_first}]
+proc off_track_pins {inst} {
+  global track_first track_step
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set rect [$iterm getBBox]
+    set track [expr {$track_first + int(ceil(double([$rect yMin] - $track_first) / $track_step)) * $track_step}]
+    if {$track > [$rect yMax]} {
+      incr count
+    }
+  }
+  return $count
+}
+
 set instances {}
 set masters {}
 foreach inst [$block getInsts] {
@@ -130,7 +151,8 @@ foreach inst [$block getInsts] {
   }
   lappend instances "{\"name\": [quote [$inst getName]], \"master\": [quote [$master getName]], \"kind\": \"$kind\",\
 \"scan\": $scan, \"floating_supply\": $floating, \"status\": \"[$inst getPlacementStatus]\", \"orient\": \"[$inst getOrient]\",\
-\"box\": [box [$inst getBBox]], \"area\": [format %.4f [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]]}"
+\"box\": [box [$inst getBBox]], \"area\": [format %.4f [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]],\
+\"off_track_pins\": [expr {[$master isBlock] ? [off_track_pins $inst] : 0}]}"
   if {[$master isBlock] && ![dict exists $masters [$master getName]]} {
     dict set masters [$master getName] "{\"pin_edges\": [list_json [lmap edge [pin_edges $master] {quote $edge}]]}"
   }
