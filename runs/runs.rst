@@ -120,6 +120,39 @@ unless a row says otherwise. Cells are those of synthesis, buffers and ties asid
      - not routed; DRC parts that ended found nothing
      - same
      - 2,390
+   * - P11
+     - RTL of ``39af4ea``; global routing with TopMetal1 in its range at no capacity, SRAM pin rows on the tracks,
+       store pair cells spread over their channel's rows, 340 um FFT band
+     - global route, stopped at iteration 18 of 30
+     - not read
+     - not read
+     - 421 hold buffers after the tree; final hold not read
+     - global route 7,209 at iteration 15
+     - not run
+     - same
+     - 2,390
+   * - P12
+     - P11 with a 420 um FFT band, table A under FFT bank 1 at the east edge, mouth buffers on 235 nets of the
+       store channels
+     - global route, stopped at iteration 25 of 30
+     - not read
+     - not read
+     - 541 hold buffers after the tree; final hold not read
+     - global route 1,981 at iteration 20
+     - not run
+     - same
+     - 2,390
+   * - P13
+     - P12 with global routing adjustments of 0.5 (Metal2), 0.3 (Metal3) and 0.1 (Metal4, Metal5) and no channel
+       region adjustments
+     - global route, 30 iterations, ended on ``GRT-0116``
+     - not read
+     - not read
+     - same tree as P12
+     - global route 31
+     - not run
+     - same
+     - 2,390
 
 The flow's own record, which uses the flow SDC (``scan_en`` and ``test_mode`` free), read -2.55 ns for P1. That figure
 includes reset recovery and ``scan_en`` paths that functional mode holds constant (record R2).
@@ -301,3 +334,93 @@ P8's channel adjustments touched gcells that a bank already empties, and global 
 regions one gcell clear of the banks; the warning is gone and the overflow reads 21,509 at iteration 20. After 30
 iterations the router dropped the clock nets' routing rules and started again, so the pass was stopped. P10 takes
 five iterations and goes on with congestion allowed in every global route call of the stage.
+
+R7: global routing over the SRAMs, pin access and macro crossings
+-----------------------------------------------------------------
+
+The router's own capacity map (the database's gcell grid after P10) showed Metal5 full over every SRAM before any
+signal was routed: 17 of 17 tracks used in gcells inside bank 0, with only 20 nets routed in a test. The same test
+with TopMetal1 added to the routing range left 9 of 17 used (the macro grid's straps and the layer adjustment). The
+router blocks a layer over a macro when the layers on both sides of it are blocked there, and it counts a layer
+outside the routing range as blocked, so with Metal5 on top of the range and Metal4 in the SRAM abstract, Metal5
+over the SRAMs had no capacity. Global routing now has TopMetal1 in its range with an adjustment of 1.0 (no
+capacity), and the detailed router is given Metal2 to Metal5 by name. The sign-off configuration's ``top_layer``
+still holds every signal wire to Metal5.
+
+.. code-block:: text
+
+   Layer     Direction    Resources     Resources    Reduction (%)      (GRT-0053, P10 and P11)
+   Metal5     Horizontal     1172888       950841          18.93%
+   Metal5     Horizontal     1353265      1095659          19.04%
+   TopMetal1    Vertical      246056            0         100.00%
+
+Pin access reported ``DRT-0418 Term ... has no pins on routing grid`` for 157 pins each of banks 1, 4 and 7 and 86
+of table B. The SRAM pins are 0.26 um squares on the pin edge; those four macros sat at heights that left their pin
+row between two horizontal tracks (0.42 um pitch). ``flow/macro_place.tcl`` now moves each macro by less than a
+track, away from the edge it is flush with, until a track crosses its pin row (0.06 to 0.08 um here). The floorplan
+check counts the signal pins of each macro that no horizontal track crosses; on the P10 database it fails with 346
+pins each on banks 1, 4 and 7 and 186 on table B, and on P11 it passes.
+
+In P10 detailed placement had pushed 122 to 134 cells of store pairs 1 to 3 out of their channels, east of the
+mouth: ``store_capture.tcl`` clamped the cells that global placement left outside a channel onto the channel's
+corners, and the legalizer then moved the piles east. Each of those channels then had about 400 nets leaving through
+its mouth, against 125 in channel 0. The cells now go to the mean x of the pins they reach, on the channel's rows in
+turn, and no pair cell is left outside its channel.
+
+P11 then overflowed at 7,209 after 15 iterations, 88% of it vertical demand on gcells of no capacity, across three
+macros:
+
+* FFT bank 1: with a 190 or 340 um band, 4,218 butterfly cells were placed south of bank 1, and 296 nets ran from
+  there to the band.
+* Table A, placed centrally: 10,489 cells of refine's rotator lay north of it, the rest of refine south of it.
+* Store bank 0: nets from ingest, south of the column, to channel 0.
+
+The router's maze search stays near each net's box, so it does not find the way round a 700 um macro. P12 sizes the
+FFT band from the FFT's area (0.14 mm2 at 60% density over the 703 um width, plus both keep-outs: 420 um), puts
+table A under FFT bank 1 against the east edge, and splits every net between a channel and a place within the
+column's width with a buffer east of the mouth (``store_capture.tcl``: 171, 42, 18 and 4 buffers in channels 0 to
+3). After global placement 458 FFT cells lay south of bank 1 (4,767 in P11), and 61 nets crossed bank 1 and table A
+(296 in P11). The overflow fell to 1,981 at iteration 20, all of it in the store column: east-west at the channels'
+east ends, and vertical just inside the banks where wires left the channels for Metal5 over the banks.
+
+The channels' region adjustments had been meant to give them nearly all their tracks. The gcell map showed them
+reducing capacity further (18 to 20 east-west tracks a gcell inside a channel, 19 to 22 beside it), since a region
+adjustment applies on top of the layer's. P13 drops them and lowers the layer adjustments, which had been chosen
+before any detailed routing, to 0.5 on Metal2, 0.3 on Metal3 and 0.1 on Metal4 and Metal5 (the kit's default is
+0.05 on every layer):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - iteration 5
+     - iteration 10
+     - iteration 15
+     - iteration 30
+   * - P11
+     - 14,673
+     - 8,731
+     - 7,209
+     - stopped at 18
+   * - P12
+     - 2,562
+     - 1,981
+     - 1,714
+     - stopped at 25
+   * - P13
+     - 414
+     - 71
+     - 44 markers
+     - 31
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow     (P13, GRT-0096)
+   Metal2          451178        178407           39.54%             0 /  1 /  2
+   Metal3          774522        262799           33.93%             1 /  0 /  1
+   Metal4          841417        116179           13.81%             0 /  1 / 16
+   Metal5         1185889         93378            7.87%             3 /  0 / 12
+   Total          3253006        650763           20.00%             4 /  2 / 31
+
+The 31 that remain are at channel 0's mouth, which carries ingest's wires as well as pair 0's, and single vertical
+markers on clock and read-data nets. P14 gives global routing 60 iterations.

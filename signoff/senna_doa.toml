@@ -3,6 +3,11 @@ design = "design.json"
 # 71,000 cells on a 2.39 mm die: every tool gets three times its usual time
 patience = 3
 
+# The kit's extra rules run single-threaded over the whole 2.39 mm die and took over an hour a part on the globally
+# routed database (run P10); they are left out, as a release run leaves them out for a block of this size.
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
