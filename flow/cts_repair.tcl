@@ -1,4 +1,5 @@
-# after the tree: split leaves near the revision registers, the SRAM clock pins moved up the tree, then timing
+# after the tree: split leaves near the revision registers, the SRAM clock pins moved up the tree, clock buffers
+# that reach out of a store channel moved to its mouth, then timing
 # repair with port budgets counted from the mean clock arrival; reads and writes the clock tree database
 source $::env(FLOW_SCRIPTS)/clock_eco_leaves.tcl
 global_connect
@@ -8,6 +9,9 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 source $::env(FLOW_SCRIPTS)/clock_macro_branch.tcl
+source $::env(FLOW_SCRIPTS)/clock_channel_mouth.tcl
+detailed_placement
+estimate_parasitics -placement
 report_clock_latency -clock clk_core
 repair_timing_helper
 detailed_placement

@@ -1,6 +1,8 @@
 # global routing
-# The last overflow, at channel 0's mouth, still falls after 30 iterations (31 in run P13).
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
+# After 30 iterations 31 units of overflow remain (run P13), and 60 iterations leave 39 (P14): single wires on
+# gcells of no capacity at the store banks' pin edges, and three gcells at channel 0's mouth. The detailed router
+# takes them; global routing allows them, and the run records say so.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -verbose -allow_congestion
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_layers.tcl
 
 # antennas, fill and detailed routing

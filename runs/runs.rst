@@ -153,6 +153,26 @@ unless a row says otherwise. Cells are those of synthesis, buffers and ties asid
      - not run
      - same
      - 2,390
+   * - P14
+     - P13 with 60 global route iterations
+     - global route, ended on ``GRT-0116``
+     - not read
+     - not read
+     - same tree as P12
+     - global route 39
+     - not run
+     - same
+     - 2,390
+   * - P15
+     - P14 with congestion allowed after 30 iterations, repair on global-route parasitics
+     - global route and repair, stopped in hold repair
+     - -2.61 before repair, -2.35 after it (global-route parasitics)
+     - -312 before repair
+     - -1.68, TNS -973 before hold repair
+     - global route 31
+     - not run
+     - same
+     - 2,390
 
 The flow's own record, which uses the flow SDC (``scan_en`` and ``test_mode`` free), read -2.55 ns for P1. That figure
 includes reset recovery and ``scan_en`` paths that functional mode holds constant (record R2).
@@ -424,3 +444,24 @@ before any detailed routing, to 0.5 on Metal2, 0.3 on Metal3 and 0.1 on Metal4 a
 
 The 31 that remain are at channel 0's mouth, which carries ingest's wires as well as pair 0's, and single vertical
 markers on clock and read-data nets. P14 gives global routing 60 iterations.
+
+R8: clock wires across the store column
+---------------------------------------
+
+P15 let global routing end with its 31 units of overflow and went on to repair on global-route parasitics. Setup
+read -2.61 ns there, against -0.31 ns on placement parasitics after the tree, and hold -1.68 ns with a TNS of
+-973 ns. The worst path ran between two gather registers, and its launch clock lost 2 ns in two buffers:
+
+.. code-block:: text
+
+   Fanout   Cap    Slew   Delay    Time
+     3    0.830   0.073   0.161   1.932 ^ clkbuf_3_5_1_clk_core/X (sg13g2_buf_16)
+     2    0.414   0.124   1.155   3.087 ^ delaybuf_44_clk_core/X (sg13g2_buf_16)
+     3    0.219   0.116   0.822   3.909 ^ delaybuf_43_clk_core/X (sg13g2_buf_16)
+
+The tree had put ``clkbuf_3_5_1_clk_core`` in channel 0 and its three loads in channel 1, in channel 3 and below
+the column: a straight net of 1.26 mm up through the banks on placement parasitics, and one that leaves and
+re-enters the channels by their mouths once routed. ``flow/clock_channel_mouth.tcl`` now runs after the SRAM
+branch: a clock buffer within the column's width that drives a sink outside its own channel moves east of that
+channel's mouth (9 buffers on the P14 tree), so that clock wires between channels run in the gather strip, where the
+placement estimate holds. P16 rebuilds the tree with it.
