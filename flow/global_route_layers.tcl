@@ -37,3 +37,13 @@ if {[info commands repair_timing_all_moves] eq ""} {
     repair_timing_all_moves -skip_buffer_removal {*}$args
   }
 }
+
+# antenna repair
+# Jumpers would move wires up onto TopMetal1, which has no capacity here, and the incremental route then stops
+# (GRT-0232, run P16). Antennas are repaired with diodes only.
+if {[info commands repair_antennas_all_kinds] eq ""} {
+  rename repair_antennas repair_antennas_all_kinds
+  proc repair_antennas {args} {
+    repair_antennas_all_kinds -diode_only -allow_congestion {*}$args
+  }
+}

@@ -4,6 +4,9 @@
 # takes them; global routing allows them, and the run records say so.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -verbose -allow_congestion
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_layers.tcl
+# Repair on global-route parasitics took 25 minutes in run P16 and left setup at -0.84 ns, the gather's products
+# still failing; it is left out until the clock tree is reworked, and the run records show the slack without it.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # antennas, fill and detailed routing
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5

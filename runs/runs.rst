@@ -173,6 +173,16 @@ unless a row says otherwise. Cells are those of synthesis, buffers and ties asid
      - not run
      - same
      - 2,390
+   * - P16
+     - P15 with the tree's clock buffers moved out of the store channels (9 buffers)
+     - global route and repair; antenna repair stopped on ``GRT-0232``
+     - -0.23 after the tree; -1.14 on global-route parasitics, -0.84 after repair
+     - -94 after repair
+     - met after the tree (404 buffers); -0.56 on global-route parasitics after repair (one SRAM address pin)
+     - global route 28
+     - not run
+     - same
+     - 2,390
 
 The flow's own record, which uses the flow SDC (``scan_en`` and ``test_mode`` free), read -2.55 ns for P1. That figure
 includes reset recovery and ``scan_en`` paths that functional mode holds constant (record R2).
@@ -465,3 +475,13 @@ re-enters the channels by their mouths once routed. ``flow/clock_channel_mouth.t
 branch: a clock buffer within the column's width that drives a sink outside its own channel moves east of that
 channel's mouth (9 buffers on the P14 tree), so that clock wires between channels run in the gather strip, where the
 placement estimate holds. P16 rebuilds the tree with it.
+
+P16 rebuilt the tree with the buffers moved. Global routing left 28 units of overflow. On global-route parasitics
+setup read -1.14 ns before repair (-2.61 in P15) and -0.84 ns after it, on 114 endpoints, all in the gather's
+coefficient products (``u_gather/qs_q``, ``is_q``, ``qc_q``, ``ic_q``): about 45 cells of logic, launched from a
+gated clock that reaches its registers about 1 ns after the products' own gated clock. Hold repair left one SRAM
+address pin (bank 0, ``A_ADDR[6]``) at -0.56 ns. Antenna repair then inserted 190 jumpers, which need the layer
+above, and the incremental route stopped on ``GRT-0232 Routing congestion too high``: TopMetal1 is in the global
+router's range with no capacity. P17 repairs antennas with diodes only and takes the database to detailed routing
+without repair on global-route parasitics, which took 25 minutes in P16 and did not close the gather's paths; the
+clock skew between the gather's gated clocks is the next work.
