@@ -19,7 +19,3 @@ puts "fill_cells: $joined supply pins of dont-touch cells connected"
 
 # the signal layers again: global routing had TopMetal1 in its range (global_route_layers.tcl)
 set_routing_layers -signal Metal2-Metal5
-
-# filler cells before detailed routing, so that the router sees their rails; the kit's decaps stay out
-filler_placement $::env(FILL_CELLS)
-check_placement -verbose

@@ -13,6 +13,5 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/fill_cells.tcl
-# global routing has TopMetal1 in its range, with no capacity (global_route_layers.tcl); the detailed router
-# gets the signal layers by name
-export DETAILED_ROUTE_ARGS = -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1 -drc_report_iter_step 5
+# fill_cells.tcl sets the routing layers back to Metal2 to Metal5 for the detailed router, which takes them from
+# the database

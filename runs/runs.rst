@@ -183,6 +183,26 @@ unless a row says otherwise. Cells are those of synthesis, buffers and ties asid
      - not run
      - same
      - 2,390
+   * - P17
+     - P16 with antennas repaired by diodes only and no repair on global-route parasitics
+     - detailed routing; stopped in post-route antenna repair on ``DPL-0036``
+     - -1.21 (global-route parasitics)
+     - -167
+     - -0.43 (global-route parasitics)
+     - global route 28
+     - 11 after 57 iterations (Metal5 shorts)
+     - same
+     - 2,390
+   * - P18
+     - P17 with filler cells placed after detailed routing
+     - detailed routing, running at the time of this record
+     - see P17
+     - see P17
+     - see P17
+     - global route 28
+     - not read
+     - same
+     - 2,390
 
 The flow's own record, which uses the flow SDC (``scan_en`` and ``test_mode`` free), read -2.55 ns for P1. That figure
 includes reset recovery and ``scan_en`` paths that functional mode holds constant (record R2).
@@ -485,3 +505,20 @@ above, and the incremental route stopped on ``GRT-0232 Routing congestion too hi
 router's range with no capacity. P17 repairs antennas with diodes only and takes the database to detailed routing
 without repair on global-route parasitics, which took 25 minutes in P16 and did not close the gather's paths; the
 clock skew between the gather's gated clocks is the next work.
+
+P17 was the first detailed route. The router's violations fell from 29,989 after the first pass to 271 after the
+fifth and 11 after the 33rd, and stayed between 11 and 15 up to the 57th (39 minutes at 8 threads, 4.71 m of wire,
+577,974 vias, nothing above Metal5). The 11 are Metal5 shorts just inside the pin edges of banks 1, 3 and 5 and of
+table A, 2 um tall where the macro grid's first Metal5 strap runs 4 um from the macro's edge:
+
+.. code-block:: text
+
+   Short  bbox = (573.6400, 1189.2400) - (573.8400, 1191.2400) on Layer Metal5
+          srcs: net:u_store/gen_bank\[3\].u_bank/net37956 net:VSS
+   Short  bbox = (2021.4400, 499.7800) - (2021.6400, 501.7800) on Layer Metal5
+          srcs: net:u_sincos/a_rdata\[10\] net:VSS
+
+They are the nets that global routing sent a gcell into the banks at their pin edges. Post-route antenna repair
+then found 38 violations, but its diodes found no free site: ``fill_cells.tcl`` had placed the filler cells before
+detailed routing, and detailed placement stopped (``DPL-0036``) before the routed database was written. P18 leaves
+the filler cells to the flow's own step after detailed routing.
