@@ -195,12 +195,12 @@ unless a row says otherwise. Cells are those of synthesis, buffers and ties asid
      - 2,390
    * - P18
      - P17 with filler cells placed after detailed routing
-     - detailed routing, running at the time of this record
+     - detailed routing and post-route antenna repair, stopped in its fourth round at the session's end
      - see P17
      - see P17
      - see P17
      - global route 28
-     - not read
+     - 8 after 58 iterations; 26 in the fourth antenna round
      - same
      - 2,390
 
@@ -522,3 +522,10 @@ They are the nets that global routing sent a gcell into the banks at their pin e
 then found 38 violations, but its diodes found no free site: ``fill_cells.tcl`` had placed the filler cells before
 detailed routing, and detailed placement stopped (``DPL-0036``) before the routed database was written. P18 leaves
 the filler cells to the flow's own step after detailed routing.
+
+P18 placed the filler cells after routing. Detailed routing reached 8 violations after 58 iterations. Post-route
+antenna repair found 41 violations, then 2, then 1, and inserted 61 diodes; each round routes the whole block again
+(1,321 and 263 violations at the start of the second and third rounds), and the run was stopped in the fourth
+round at 26 violations, so no routed database was written. The remaining shorts at the SRAM pin edges, the antenna
+rounds and the gather's clock skew are the next work; the routed database then goes to the whole sign-off run.
+
