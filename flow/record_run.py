@@ -14,6 +14,7 @@ STAGE_LOGS = {
     "cts": ["4_1_cts.json"],
     "global-route": ["5_1_grt.json"],
     "route": ["5_2_route.json"],
+    "route-repair": [],
     "finish": ["6_report.json"],
 }
 

@@ -195,12 +195,22 @@ unless a row says otherwise. Cells are those of synthesis, buffers and ties asid
      - 2,390
    * - P18
      - P17 with filler cells placed after detailed routing
-     - detailed routing and post-route antenna repair, stopped in its fourth round at the session's end
-     - see P17
-     - see P17
-     - see P17
+     - GDS; whole sign-off run at ``817f949`` (``runs/reports/signoff_p18.txt``)
+     - -1.04 (sign-off, slow, func); recovery -0.87
+     - -50.6 on 235 endpoints (sign-off)
+     - -0.21 (sign-off, typical; -0.20 at fast, 54 endpoints)
      - global route 28
-     - 8 after 58 iterations; 26 in the fourth antenna round
+     - 26 Metal5 shorts after the fourth antenna round (router); 6 shorts in sign-off's routing check
+     - same
+     - 2,390
+   * - P19
+     - P18 with ``flow/route_repair.tcl`` of ``route-repair`` (first version, this record R9)
+     - GDS; no sign-off run
+     - -4.70 (flow's final report; reset recovery into ``u_gather``)
+     - -83.8 (flow's final report)
+     - -0.15 (flow's final report)
+     - global route 28
+     - 14 Metal5 shorts after two antenna rounds (105 and 4 diodes), five nets at banks 0, 1, 3 and 5
      - same
      - 2,390
 
@@ -525,7 +535,80 @@ the filler cells to the flow's own step after detailed routing.
 
 P18 placed the filler cells after routing. Detailed routing reached 8 violations after 58 iterations. Post-route
 antenna repair found 41 violations, then 2, then 1, and inserted 61 diodes; each round routes the whole block again
-(1,321 and 263 violations at the start of the second and third rounds), and the run was stopped in the fourth
-round at 26 violations, so no routed database was written. The remaining shorts at the SRAM pin edges, the antenna
-rounds and the gather's clock skew are the next work; the routed database then goes to the whole sign-off run.
+(1,321 and 263 violations at the start of the second and third rounds). The fourth round ended at 26 violations,
+all Metal5 shorts of seven nets at the pin edges of banks 1, 3 and 5, with no antenna violation left
+(72 minutes at 8 threads). The routed database went through the flow's final report and GDS and then to the first
+whole sign-off run on a detail-routed database (next record).
 
+R9: first whole sign-off run on a routed database
+--------------------------------------------------
+
+``signoff run signoff/senna_doa.toml -j 8 --record`` on P18 at commit ``817f949`` took 20 minutes and ended in
+SIGNOFF FAIL (``runs/reports/signoff_p18.txt``). Antenna, parasitics, corners, power, drop, sdc, constrained,
+exceptions and DRC passed, and failed only because their rows in ``signoff/pending`` no longer had anything to
+cover. The misses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - P18
+     - cause
+   * - routing, lvs
+     - 6 Metal5 shorts (routing), one merged net in LVS
+     - the nets that global routing sent over banks 1, 3 and 5 and down across the first macro-grid strap
+   * - slack
+     - setup -1.04 ns (235 endpoints), recovery -0.87 ns, hold -0.20 ns
+     - undriven long nets after routing (a ``nor2_1`` on 199 fF took 1.95 ns on the worst path into
+       ``u_desc_ring``), the reset tree into ``u_ingest``, the gather's coefficient clock 1.05 ns late, and scan-input
+       hold in the store pairs
+   * - electrical
+     - 106 slew, 36 capacitance and 8 fanout misses at slow
+     - SRAM inputs of banks 4 to 7 behind weak drivers (``A_MEN`` of bank 5 at 1.55 ns), newton multiplier
+       registers on 370 fF, SRAM read data on 102 fF, and the gated store branches with 16 leaf buffers on one driver
+   * - clocks
+     - clock-pin slew 341 ps at typical on 3 registers
+     - the store pairs' capture registers hang on an upper level of the register tree, 1 to 1.3 mm from its driver
+
+The flow's own final report had read -0.53 ns: it extracts with the platform's via resistances and the nominal
+capacitance, where sign-off takes the technology LEF's cuts and 1.12 times the capacitance at slow.
+
+The gather's worst product path, at slow on sign-off's parasitics:
+
+.. code-block:: text
+
+   launch   clkbuf_leaf_1_clk_core/X      2.440   (behind delaybuf_44, delaybuf_43)
+            u_gather/delaybuf_30_clk_core 2.648
+            u_coefficient_gate/GCLK       2.975
+            u_gather/s_q[2]/CLK           3.318
+   capture  clkbuf_leaf_5_clk_core/X      1.593
+            u_product_gate/GCLK           1.805
+            u_gather/qs_q[31]/CLK         2.269
+   slack    -0.647
+
+``flow/route_repair.tcl`` is the stage that answers these on the routed database (``make -f Makefile.flow
+route-repair``, between ``route`` and ``finish``). It reads parasitics that ``flow/route_extract.tcl`` extracts in a
+session of its own with sign-off's conventions, since the extractor rewrites the wires' encoding and the detailed
+router then stops on ``DRT-1010 Unsupported non-orthogonal wire`` (seen on 56 SRAM pin nets in the first attempt,
+which extracted in the same session). It then moves the coefficient gate to the product gate's clock net, splits
+the 16-leaf drivers, buffers far register sinks, runs ``repair_design`` and setup and hold repair, legalizes only
+new and resized cells, and reroutes every touched net and the seven shorted nets, with Metal5 blocked over the three
+banks beyond their first strap while those nets are routed globally.
+
+P19 ran that stage. Repair read -1.04 ns before and -0.04 ns after it, 98 buffers from ``repair_design``, 117 hold
+buffers, 36 clock buffers, 328 cells added or resized and 675 nets rerouted. The detailed route went from 4,824
+violations to 6, and the two antenna rounds that followed (105 and 4 diodes) left 14, the same Metal5 shorts at the
+first strap on five nets. The blockage for global routing had kept their guides in the channels, but the detailed
+router, which sees no blockage, still went over the banks. The flow's final report then read -4.70 ns. The repair
+had estimated every net that it changed with wire-load models (``EST-0027 no estimated parasitics``), because only
+the SPEF was loaded, and ``repair_design`` had put ``sg13g2_buf_1`` cells on the long nets of the reset tree:
+
+.. code-block:: text
+
+     9    0.24    1.51    1.14    5.58 ^ fanout39188/X (sg13g2_buf_1)
+     7    0.16    1.00    0.98    8.92 ^ place32185/X (sg13g2_buf_1)
+                                  8.93   data arrival time (recovery, u_gather/x_q[0]/RESET_B)
+
+P19 goes no further than the flow's report. The next version of the stage runs ``estimate_parasitics -placement``
+before it reads the SPEF, so that changed nets get placement estimates, and blocks a 1 um band of Metal5 just
+beyond the first strap of every SRAM during the whole reroute, so that no wire can come down across the strap.

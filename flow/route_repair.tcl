@@ -1,0 +1,298 @@
+# repair on the routed database: electrical and timing repair on extracted parasitics, clock nets over the fanout
+# limit or reaching far sinks, and a reroute of every touched net and of the nets that the first route left
+# shorted; reads 5_3_fillcell.odb, its extracted parasitics and 5_route_drc.rpt, writes 5_4_route_repair.odb
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set tech [ord::get_db_tech]
+set db [ord::get_db]
+
+# violations of the first route
+# Each entry of the report is a type line, a sources line and a box line. Any other line stops the stage.
+set report [open $::env(REPORTS_DIR)/5_route_drc.rpt]
+set violations {}
+set kind ""
+set sources {}
+while {[gets $report line] >= 0} {
+  if {[regexp {^\s*$} $line]} {
+    continue
+  } elseif {[regexp {^violation type: (.+)$} $line -> kind]} {
+    set sources {}
+  } elseif {[regexp {^\s*srcs:(.*)$} $line -> names]} {
+    set sources [regexp -all -inline {\S+} $names]
+  } elseif {[regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
+      $line -> x1 y1 x2 y2 layer]} {
+    lappend violations [list $kind $sources $x1 $y1 $x2 $y2 $layer]
+  } else {
+    utl::error FLW 960 "unparsed line in 5_route_drc.rpt: $line"
+  }
+}
+close $report
+puts "route_repair: [llength $violations] violations in the first route"
+
+set shorted {}
+foreach violation $violations {
+  foreach source [lindex $violation 1] {
+    if {![regexp {^net:(.+)$} $source -> name]} {
+      continue
+    }
+    # hierarchical names: the report escapes their brackets, the database may not
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map [list "\\" ""] $name]]
+    }
+    if {$net eq "NULL"} {
+      utl::error FLW 961 "net $name of the report is not in the database"
+    }
+    if {[$net getSigType] ni {POWER GROUND} && $net ni $shorted} {
+      lappend shorted $net
+    }
+  }
+}
+puts "route_repair: [llength $shorted] signal nets in violations: [lmap net $shorted {$net getName}]"
+
+# extracted parasitics, from route_extract.tcl
+read_spef -corner slow $::env(RESULTS_DIR)/5_4_route_repair_slow.spef
+read_spef -corner fast $::env(RESULTS_DIR)/5_4_route_repair_fast.spef
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# cells before the repair
+remove_fillers
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+
+# Metal5 over the SRAMs with violations
+# The shorts lie where a wire over an SRAM comes down to a pin and crosses the macro grid's first Metal5 strap.
+# While the touched nets are routed globally, Metal5 is blocked over each such SRAM beyond that strap, so that
+# their guides reach the pins from the channel or over the band between the pin edge and the strap. The
+# detailed router does not see the blockage, which would stand on the wires that cross the SRAM.
+set metal5 [$tech findLayer Metal5]
+set srams [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
+set macros {}
+foreach violation $violations {
+  lassign $violation kind sources x1 y1 x2 y2 layer
+  set x [expr {round(($x1 + $x2) / 2.0 * $dbu)}]
+  set y [expr {round(($y1 + $y2) / 2.0 * $dbu)}]
+  foreach inst $srams {
+    set box [$inst getBBox]
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax] && $inst ni $macros} {
+      lappend macros $inst
+    }
+  }
+}
+set obstructions {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  set pins_down [expr {[$inst getOrient] eq "R0"}]
+  set edge [expr {$pins_down ? [$box yMin] : [$box yMax]}]
+  set nearest ""
+  foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire getTechLayer] ne $metal5 || [$wire xMax] <= [$box xMin] || [$wire xMin] >= [$box xMax]} {
+          continue
+        }
+        if {[$wire yMin] < [$box yMin] || [$wire yMax] > [$box yMax]} {
+          continue
+        }
+        set near [expr {$pins_down ? [$wire yMin] : [$wire yMax]}]
+        if {$nearest eq "" || abs($near - $edge) < abs($nearest - $edge)} {
+          set nearest $near
+        }
+      }
+    }
+  }
+  if {$nearest eq ""} {
+    utl::error FLW 962 "no Metal5 strap over [$inst getName]"
+  }
+  if {$pins_down} {
+    lappend obstructions [odb::dbObstruction_create $block $metal5 [$box xMin] $nearest [$box xMax] [$box yMax]]
+  } else {
+    lappend obstructions [odb::dbObstruction_create $block $metal5 [$box xMin] [$box yMin] [$box xMax] $nearest]
+  }
+  puts "route_repair: Metal5 blocked over [$inst getName] beyond its first strap (y [expr {double($nearest) / $dbu}] um)"
+}
+global_route -start_incremental
+
+# gather coefficient clock
+# The tree hangs the coefficient registers' clock gate 0.85 ns deeper than the product registers' gate (run P18
+# at slow: s_q launches at 3.32 ns, qs_q captures at 2.27 ns), so every coefficient product missed setup by up to
+# 0.65 ns. The coefficient gate moves to the product gate's clock net, and the delay buffers that fed only it go.
+# Paths into the coefficient registers had 2 ns of setup slack.
+set product_clock [[$block findITerm u_gather/u_product_gate/u_cell/CLK] getNet]
+set coefficient_pin [$block findITerm u_gather/u_coefficient_gate/u_cell/CLK]
+set unused [$coefficient_pin getNet]
+$coefficient_pin disconnect
+$coefficient_pin connect $product_clock
+set rewired [list $product_clock]
+while {[llength [$unused getITerms]] == 1} {
+  set driver [lindex [$unused getITerms] 0]
+  set buffer [$driver getInst]
+  if {![$driver isOutputSignal] || ![regexp {(^|/)(clkbuf|delaybuf)_} [$buffer getName]]} {
+    break
+  }
+  set input [[$buffer findITerm A] getNet]
+  puts "route_repair: [$buffer getName] removed from the coefficient clock"
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $unused
+  set unused $input
+}
+
+# clock nets
+# The gated store branches came out of the tree with 16 leaf buffers on one driver, twice the library's fanout
+# limit: the loads are split by position between two buffers of the driver's size. A sink more than 300 um from
+# its driver (the store pairs' capture registers hang on an upper level of the register tree) gets a buffer at the
+# centre of such sinks, which keeps the clock slew at the register within its limit.
+set max_fanout 8
+set far [expr {300 * $dbu}]
+set clock_nets [lmap net [$block getNets] {expr {[$net getSigType] eq "CLOCK" ? $net : [continue]}}]
+set added 0
+foreach net $clock_nets {
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || [[[$driver getInst] getMaster] getType] ne "CORE"} {
+    continue
+  }
+  set buffer_cell [[[$driver getInst] getMaster] getName]
+  if {![string match sg13g2_buf_* $buffer_cell]} {
+    set buffer_cell sg13g2_buf_16
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set groups {}
+  if {[llength $loads] > $max_fanout} {
+    set sorted [lsort -command {apply {{a b} {
+      expr {[lindex [$a getAvgXY] 1] + [lindex [$a getAvgXY] 2] - [lindex [$b getAvgXY] 1] - [lindex [$b getAvgXY] 2]}
+    }}} $loads]
+    set half [expr {([llength $sorted] + 1) / 2}]
+    lappend groups [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
+  } else {
+    set distant {}
+    foreach iterm $loads {
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || [regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $far} {
+        lappend distant $iterm
+      }
+    }
+    if {[llength $distant] > 0} {
+      lappend groups $distant
+    }
+  }
+  foreach group $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $group {
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set buffer [odb::dbInst_create $block [$db findMaster $buffer_cell] clkrepair_$added]
+    set output [odb::dbNet_create $block clkrepair_net_$added]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    incr added
+  }
+}
+global_connect
+puts "route_repair: $added clock buffers added"
+
+# electrical and timing repair
+# Parasitics of the nets that the repair changes come from the incremental global route.
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Only new and resized cells move: every other cell is locked while they are legalized.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  } else {
+    lappend touched $inst
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    $inst setPlacementStatus [lindex [dict get $before $name] 2]
+  }
+}
+puts "route_repair: [llength $touched] cells added or resized"
+
+# nets to reroute: the shorted and rewired ones, and every net on a touched or moved cell
+set reroute [concat $shorted $rewired]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] &&
+      [lindex [dict get $before $name] 1] eq [$inst getLocation]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $net ni $reroute} {
+      lappend reroute $net
+    }
+  }
+}
+foreach net $reroute {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "route_repair: [llength $reroute] nets to reroute"
+global_route -end_incremental
+foreach obstruction $obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
+
+# detailed route, antennas, fill
+set_routing_layers -signal Metal2-Metal5
+set_propagated_clock [all_clocks]
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_route_repair_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1]
+detailed_route {*}$route_args
+set rounds 0
+while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr rounds
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_route_repair_antennas.log
+if {![design_is_routed]} {
+  utl::error FLW 963 "the design has unrouted nets"
+}
+orfs_write_db $::env(RESULTS_DIR)/5_4_route_repair.odb
