@@ -57,6 +57,9 @@ puts "route_repair: [llength $shorted] signal nets in violations: [lmap net $sho
 # extracted parasitics, from route_extract.tcl
 read_spef -corner slow $::env(RESULTS_DIR)/5_4_route_repair_slow.spef
 read_spef -corner fast $::env(RESULTS_DIR)/5_4_route_repair_fast.spef
+# Nets that the repair creates or changes take placement estimates. Without a source they get wire-load parasitics
+# (EST-0027), and run P19 then buffered the reset tree with sg13g2_buf_1 on 0.24 pF.
+est::set_parasitics_src placement
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -213,6 +213,17 @@ unless a row says otherwise. Cells are those of synthesis, buffers and ties asid
      - 14 Metal5 shorts after two antenna rounds (105 and 4 diodes), five nets at banks 0, 1, 3 and 5
      - same
      - 2,390
+   * - P20
+     - P19 with placement estimates for changed nets and a 1 um Metal5 band blocked beyond every SRAM's first
+       strap during the reroute (experiment in ``build/exp``, not a committed stage)
+     - detailed routing of the repair with two antenna rounds; no final report
+     - 0.00 (repair's estimate; not extracted)
+     - 0.00 (repair's estimate)
+     - 0.03 (repair's estimate)
+     - global route 28
+     - 41 Metal5 shorts, against the band and the strap, of the same five nets
+     - same
+     - 2,390
 
 The flow's own record, which uses the flow SDC (``scan_en`` and ``test_mode`` free), read -2.55 ns for P1. That figure
 includes reset recovery and ``scan_en`` paths that functional mode holds constant (record R2).
@@ -609,6 +620,12 @@ the SPEF was loaded, and ``repair_design`` had put ``sg13g2_buf_1`` cells on the
      7    0.16    1.00    0.98    8.92 ^ place32185/X (sg13g2_buf_1)
                                   8.93   data arrival time (recovery, u_gather/x_q[0]/RESET_B)
 
-P19 goes no further than the flow's report. The next version of the stage runs ``estimate_parasitics -placement``
-before it reads the SPEF, so that changed nets get placement estimates, and blocks a 1 um band of Metal5 just
-beyond the first strap of every SRAM during the whole reroute, so that no wire can come down across the strap.
+P19 goes no further than the flow's report. In P20 the repair gave changed nets placement estimates: with
+``estimate_parasitics -placement`` ahead of ``read_spef`` the repair stopped on ``EST-0104 inconsistent parasitics
+state``, and ``est::set_parasitics_src placement`` after ``read_spef`` worked (repair's estimate: setup 0.00 ns,
+hold 0.03 ns, TNS 0; 376 cells added or resized, 740 nets rerouted). P20 also blocked a 1 um band of Metal5 just
+beyond the first strap of every SRAM while the touched nets were routed. The detailed router still took the same
+five nets down across the strap, now through the band as well, and ended with 41 shorts after two antenna rounds. Why
+it finds no path to these pins from the channel has not been found yet. The band is not kept. The
+committed stage is P19's with the placement source for changed nets; it has not yet run end to end. The strap's
+offset in the macro grids (``flow/pdn.tcl``), which a new floorplan stage would change, is the fix left to try.

@@ -6,43 +6,46 @@ complex samples of a 4-transmitter, 8-receiver virtual array, corrects them for 
 64-point beam spectrum, and refines azimuth and residual Doppler from the spectrum's peak with up to three Newton
 iterations.
 
-![globally routed design](doc/images/global_route.png)
+![routed design](doc/images/routed.png)
 
-The picture shows run P17 after global routing (run table, Runs): store column in the north-west with its four
-100 um channels, FFT banks under the closed north-east notch with table A under FFT bank 1, table B in the
-south-east corner, standard cells in blue, and the global router's 28 units of remaining overflow in red, at
-channel 0's mouth and table A's pin edge.
+The picture shows run P19 after detailed routing (the flow's final routing view, halved by
+`make -f Makefile.flow routed-picture`): store column in the north-west with its four channels, FFT banks under the
+closed north-east notch with table A under FFT bank 1, table B in the south-east corner. The white crosses at
+banks 1, 3 and 5 mark the router's remaining Metal5 shorts.
 
-**State: not signed off.** RTL is frozen. The store column now routes: global routing ends with 28 units of
-overflow (24,592 in the first full pass, P10), and run P17 is the first to go through detailed routing.
-Its detailed route reached 8 violations after 58 iterations; post-route antenna repair (41, then 2, then 1
-violation, 61 diodes) then reopens the routing each round, and the run was stopped in its fourth round, at 26
-violations, before a routed database was written. No sign-off run has been made on a detail-routed database. Timing
-on global-route parasitics fails by 1.21 ns (record R8).
+**State: not signed off.** RTL is frozen. The first whole sign-off run on a detail-routed database,
+`signoff run signoff/senna_doa.toml -j 8 --record` on run P18 at commit `817f949`, ended in **SIGNOFF FAIL**.
+Failing classes: routing and LVS (6 Metal5 shorts of seven nets at three SRAM pin edges), slack (setup -1.04 ns,
+recovery -0.87 ns, hold -0.21 ns), electrical (slew, capacitance and fanout), clocks (clock-pin slew on 3
+registers). Every other check passed, among them DRC (590 rules, 0 markers), antennas, static drop, power,
+constraints, equivalence and the gate-level benches. A repair stage on the routed database
+(`flow/route_repair.tcl`) has since been run twice (P19, P20) without removing the shorts; it is not yet signed off.
 
 ## Targets and results
 
-RTL of commit `39af4ea` (frozen). Flow and constraints of commit `57787db`, run P17 (8 threads); bench,
-coverage and mutants from CI of the same RTL.
+RTL of commit `39af4ea` (frozen). Sign-off figures are from the whole run on P18 (flow of `817f949`, 8 threads,
+`runs/reports/signoff_p18.txt`); bench, coverage and mutants from the same run.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| throughput | 256 cycles a detection | 222 cycles | bench `test=workload`, `bench_cycles_per_detection` |
-| refiner iteration | 68 cycles | 65 cycles | bench, every run, `bench_max_newton_iter_cycles` |
-| snapshot-buffer loop | 480 cycles | 430 cycles | bench, every run |
-| descriptor wait | 256 cycles | 65 cycles | bench, every run |
-| coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | CI |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 15 of 20 | CI |
-| cells at synthesis | about 31,000 (`ROT_LANES` 1 or 2) | 66,807 with `ROT_LANES` = 1, buffers and ties aside (69,199 with ties) | P4 to P17 |
+| throughput | 256 cycles a detection | 222 cycles | sign-off bench, `test=workload` |
+| refiner iteration | 68 cycles | 65 cycles | sign-off bench, every run |
+| snapshot-buffer loop | 480 cycles | 430 cycles | sign-off bench, every run |
+| descriptor wait | 256 cycles | 65 cycles (66 worst over all runs) | sign-off bench, every run |
+| coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | P18 sign-off, CI |
+| mutants | sign-off bars | 93.3% (28 of 30), control 80% | P18 sign-off, CI |
+| cells at synthesis | about 31,000 (`ROT_LANES` 1 or 2) | 66,794 logic cells with `ROT_LANES` = 1 (71,139 with ties and buffers) | P18 sign-off |
 | utilization over the L | 45% at the start | 44.70% (scan-mapped cells plus macros over the L core) | P12, `scripts/check_utilization.py` |
 | outline | L, notch 40% x 45% | frozen: die 2,390 x 2,390 um, notch x 1,434 to 2,390 um, y 1,314.5 to 2,390 um | synthesis of P4 |
 | store channels | at least 26 um of rows (DR-5) | 75.6 to 79.4 um in 100 um channels | P12, `scripts/check_channels.py` |
-| scan | 8 chains within 1%, flushed | 8 chains of 898 or 899 flops; all flush in simulation of P10's final netlist; not yet run on a detail-routed netlist | P17, `make scan-flush` |
-| clock tree | leaves of 8, 6 near the revision registers, SRAM pins about 0.8 ns early | widest leaf 8, 6 near the revision registers; register insertion 3.05 ns, skew 0.62 ns at slow; SRAM lead 0.53 ns, outside the check's 0.6 to 1.0 ns (banks 2 and 3 stay on a late branch) | P17, `make clock-check` |
-| core clock | 7.30 ns at slow, hold at fast | not yet timed by sign-off. Flow on global-route parasitics: setup -1.21 ns (TNS -167 ns), hold -0.43 ns at slow (gather's coefficient products; record R8) | P17 |
-| routing | Metal1 to Metal5, no violation | global route overflow 28 (P17); detailed route 8 violations after 58 iterations, then 26 during antenna repair (P18, stopped); P17 ended on 11 Metal5 shorts at four SRAM pin edges | P17 |
-| static drop | 3% per rail | not run by sign-off (needs extracted parasitics). Flow estimate at placement of P10: 0.56% (VSS), 0.38% (VDD) at the fast corner, uniform activity 0.2, 184 mW | P17, sign-off |
-| DRC, LVS | clean | not yet run on a detail-routed GDS. On P10 (globally routed): DRC parts that ended found nothing; LVS opens on every signal net, the other 11 items pass | P17, sign-off |
+| scan | 8 chains within 1%, flushed | 8 chains of 898 or 899 flops; all flush in simulation of the routed netlist | P19, `make scan-flush` |
+| clock tree | leaves of 8, 6 near the revision registers, SRAM pins about 0.8 ns early | widest leaf 8, 6 near the revision registers; registers 3.07 ns, skew 0.70 ns at slow; SRAM lead 0.54 ns, outside the check's 0.6 to 1.0 ns | P19, `make clock-check` |
+| core clock | 7.30 ns at slow, hold at fast | setup -1.04 ns (235 endpoints), recovery -0.87 ns, hold -0.21 ns; fast setup +2.05 ns | P18 sign-off |
+| port skew | sign-off bars | 0.25 ns (clk_core), 0.19 ns (clk_csr) at slow | P18 sign-off |
+| routing | Metal1 to Metal5, no violation | 6 Metal5 shorts; 4.70 m of wire, nothing above Metal5; antennas 0 | P18 sign-off |
+| static drop | 3% per rail | 0.137% (VSS), 0.119% (VDD) on the workload's activity | P18 sign-off |
+| power | reported | 57.8 mW at typical, workload run | P18 sign-off |
+| DRC, LVS | clean | DRC 0 markers; LVS 1 short (the routing shorts), 0 opens | P18 sign-off |
 
 `ROT_LANES` is 1. A second lane adds about 21,000 cells to the refiner and is not needed for throughput. The cell
 count is 2.2 times the plan's 31,000. Most of it is arithmetic that the specification fixes: the refiner's 22-bit
@@ -66,27 +69,28 @@ test, named in its commit. The outline that 45% utilization gave at freeze is fi
 
 ## Sign-off
 
-No whole sign-off run has been made on a detail-routed database yet. The last whole run,
-`signoff run signoff/senna_doa.toml --record` on run P10 (flow of `b46f43b`, globally routed database, no detailed
-routing), was stopped by the end of its session while two parts of the DRC deck were still running, so it has no
-verdict line. It could only have ended in SIGNOFF FAIL.
+`signoff run signoff/senna_doa.toml -j 8 --record` on P18 (commit `817f949`, both modes, slow, typical and fast)
+took 20 minutes and ended in SIGNOFF FAIL. `runs/reports/signoff_p18.txt` holds its result lines, and Runs, record
+R9, the causes.
 
-| result on P10 | checks |
+| result on P18 | checks |
 |---|---|
-| pass | lock, design, size, bench, coverage, mutants, gatesim (20 of 20 on the synthesized and the final netlist), equiv, rtl, crossings, placement, macros, grid |
-| fail, fixed since | structure: the reserved result bits 7:3 and the unused descriptor bits were not listed; `[[allow]]` entries with the specification's reasons now make `--only structure` pass 7 of 7 |
-| fail, needs detailed routing | routing (84,122 of 84,140 signal nets open), lvs (opens; the other 11 items pass) |
-| cannot run before detailed routing | parasitics, slack, clocks, electrical, corners, sdc, constrained, exceptions, power, ir, antenna ("extraction found no routed net") |
-| drc | front-end, back-end (metal), well and four further parts of the deck: no error; two parts of the extra rules still running after 60 minutes |
-| not applicable | rebuilt (no committed view), frozen (base revision) |
+| pass | lock, design, size, bench, structure, crossings, equiv, placement, coverage, grid, gatesim, macros, mutants, rtl, goals |
+| pass, with a stale pending row | antenna, parasitics, power, corners, constrained, exceptions, sdc, ir, drc (rows removed since) |
+| open | routing (6 shorts), lvs (1 short), slack, electrical, clocks |
+| not applicable | rebuilt, frozen, levels, faults |
 
-The configuration now leaves out the kit's extra DRC rules (`[decks] extra_rules = false`), as a release run does
-for a block of over 10,000 cells; the main rules still run. On the placed database of P17, `signoff run --early`
-passes sdc, constrained and exceptions. Every open item stands in `signoff/pending` with its figure and reason.
-Report excerpts: `runs/reports/`. The project's own checks: on the placed database of P12, which P13 to P18 share, `make flow-checks` passes (utilization 44.70%,
-channels 75.6 to 79.4 um of rows, notch, 8 chains, every SRAM pin row on a track), `make clock-check` fails on the
-SRAM lead (0.532 ns at slow against 0.6 to 1.0 ns), `make x-check` passes in CI. The scan flush was last run on P10's
-final netlist (pass).
+Every open item stands in `signoff/pending` with its figure and reason. The project's own checks: `make
+flow-checks` passes on the placed database (P12, which P13 to P20 share), `make clock-check` fails on the SRAM lead
+(0.544 ns at slow on P19), `make scan-flush` passes on P19's routed netlist, `make x-check` passes in CI. Report
+excerpts are in `runs/reports/`.
+
+The repair stage on the routed database (`make -f Makefile.flow route-repair`, between `route` and `finish`)
+extracts parasitics in a session of its own, moves the gather's coefficient gate to the product gate's clock net,
+splits clock drivers over the fanout limit, buffers far register sinks, repairs slew, capacitance, setup and hold,
+and reroutes every touched net and the shorted ones. P19 left 14 shorts and read -4.70 ns in the flow's report,
+because the nets that it changed had no parasitics source; P20, with placement estimates for them, estimated 0.00
+ns but left 41 shorts. Neither was signed off.
 
 ## What is closed and what is open
 
@@ -101,29 +105,27 @@ Closed:
 * Constraints for modes `func` and `shift`; the flow SDC bounds `scan_en` and the reset bypass by the shift budget.
 * Flow to GDS as scripted stages, each redone only when its inputs' content changes: floorplan, scan, placement,
   clock tree with the SRAM branch, the split leaves near the revision registers and the clock buffers moved out of
-  the store channels, global routing, detailed routing, fill, GDS.
+  the store channels, global routing, detailed routing with antenna repair, repair on the routed database, fill,
+  GDS.
+* A whole sign-off run on a detail-routed database in both modes (P18, SIGNOFF FAIL, above).
 * Global routing of the store column (Runs, records R6 to R8): Metal5 over the SRAMs counted by the router, SRAM pin
   rows on the routing tracks, the pair cells kept in their channels, buffers at the channel mouths for nets and
   clock wires that leave a channel, a 420 um FFT band, table A beside refine. Overflow 28 (24,592 in P10).
 * The project's own checks, each seen to fail on a bad input: floorplan (including SRAM pins off the tracks),
   utilization, channels, notch, scan chains (`make flow-checks`), clock tree (`make clock-check`), scan flush
   (`make scan-flush`, `make scan-flush-bad`), four-state reset (`make x-check`).
-* Hand-off views (`make handoff`): GDS, abstract LEF, Liberty per corner, netlist, SPEF, SDC. Written only from a
-  detail-routed database, so not yet built.
+* Hand-off view targets (`make handoff`): GDS, abstract LEF, Liberty per corner, netlist, SPEF, SDC.
 
 Open:
 
-* Timing: on global-route parasitics setup reads -1.21 ns and hold -0.43 ns (P17). The gather's coefficient
-  products fail because their launch clock reaches the coefficient registers about 1 ns after the products' own
-  gated clock; repair on global-route parasitics cannot close that (-0.84 ns after 25 minutes in P16) and is left
-  out until the clock tree is reworked (Runs, record R8).
-* Detailed routing: P17 ended with 11 Metal5 shorts against the macro grid's first strap at four SRAM pin edges and
-  could not place its post-route antenna diodes; P18 reached 8 violations, and its antenna repair rounds (41, 2 and 1 violations) stood at 26 when it was stopped
-  for this commit; no routed database is written yet.
-* The whole sign-off run on the routed base, in both modes, and everything it judges: extracted timing, drop, DRC,
-  LVS, antennas. Then the hand-off views, and the scan flush and clock figures on the routed netlist.
-* The SRAM lead of the clock tree (0.53 ns against about 0.8 ns): banks 2 and 3 stay on a late branch.
-* The sign-off items listed in `signoff/pending`.
+* The Metal5 shorts at the pin edges of banks 1, 3 and 5: seven nets come down to their pins across the macro
+  grid's first strap, 4 um inside the edge. Rerouting them on the routed database did not help (P19, P20); moving
+  the strap further from the pin edge in `flow/pdn.tcl` is the fix left to try, and it reruns every stage.
+* Timing on extracted parasitics (P18): setup -1.04 ns, recovery -0.87 ns, hold -0.21 ns. The committed repair stage
+  (P19's with placement estimates for changed nets) has not yet run end to end.
+* Electrical and clock-slew misses of P18 (`signoff/pending`).
+* The SRAM lead of the clock tree (0.54 ns against about 0.8 ns): banks 2 and 3 stay on a late branch.
+* The hand-off views (`make handoff`), which wait for a signed-off routed database.
 * The plan's cell figure (above).
 * Mutant survivors that leave every port trace unchanged are listed with their reasoning in the run records (Runs,
   record R3).
@@ -156,7 +158,7 @@ and the ihp-sg13g2 kit in `$PDK_ROOT`.
 |---|---|
 | `make ci` | the test command: model tests, vector check, four-state reset check, `signoff run --only lock,design,bench,coverage,mutants`, flow through placement, own floorplan checks, `signoff run --early` on the placed database |
 | `make signoff` | every stage to GDS, the own checks, and the whole sign-off run (hours) |
-| `make -f Makefile.flow finish` | synthesis to GDS, each stage redone only when its inputs' content changed |
+| `make -f Makefile.flow finish` | synthesis to GDS with the repair on the routed database, each stage redone only when its inputs' content changed |
 | `make clock-check`, `make scan-flush`, `make x-check` | the own clock tree, scan flush and four-state checks |
 | `make handoff` | hand-off views from the routed database |
 | `make vectors` | regenerate `tb/vectors` from the model |
