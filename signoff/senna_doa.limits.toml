@@ -85,3 +85,8 @@ max = 256
 [[goal]]                           # Newton loop: one iteration, estimate to estimate, in 68 cycles at most, worst of all runs
 figure = "bench_max_newton_iter_cycles"
 max = 68
+
+[[goal]]                           # outline fixed at RTL freeze: 2,390 um square bounding box (45% utilization over the L)
+figure = "die_area_um2"
+min = 5712100
+max = 5712100
