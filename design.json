@@ -27,6 +27,7 @@
     "rtl/sd_newton_power.sv",
     "rtl/sd_newton_scale.sv",
     "rtl/sd_newton_step.sv",
+    "rtl/sd_reset_release.sv",
     "rtl/sd_reset_sync.sv",
     "rtl/sd_result.sv",
     "rtl/sd_sincos.sv",
@@ -64,7 +65,7 @@
     ],
     "inc": [],
     "data": [
-      "tb/vectors"
+      "tests/cases/bench"
     ],
     "seconds": 10,
     "plusargs": [

@@ -32,6 +32,16 @@ module senna_doa
 
   logic                  core_rst_n;
   logic                  csr_clock;
+  logic                  ingest_rst_n;
+  logic                  desc_ring_rst_n;
+  logic                  store_rst_n;
+  logic                  gather_rst_n;
+  logic                  snapbuf_rst_n;
+  logic                  fft_rst_n;
+  logic                  newton_rst_n;
+  logic                  sincos_rst_n;
+  logic                  result_rst_n;
+  logic                  csr_core_rst_n;
   logic                  csr_rst_n;
 
   logic                  enable;
@@ -138,6 +148,79 @@ module senna_doa
     .rst_sync_n(core_rst_n)
   );
 
+  // release stage per unit
+  // Each unit's reset leaves through a register of its own, placed with the unit's registers, so that no reset
+  // net spans the die. All of them sample the one synchronized reset, so every unit leaves reset in the same cycle.
+  sd_reset_release u_release_ingest (
+    .clk(clk_core),
+    .rst_n(core_rst_n),
+    .test_mode(test_mode),
+    .rst_release_n(ingest_rst_n)
+  );
+
+  sd_reset_release u_release_desc_ring (
+    .clk(clk_core),
+    .rst_n(core_rst_n),
+    .test_mode(test_mode),
+    .rst_release_n(desc_ring_rst_n)
+  );
+
+  sd_reset_release u_release_store (
+    .clk(clk_core),
+    .rst_n(core_rst_n),
+    .test_mode(test_mode),
+    .rst_release_n(store_rst_n)
+  );
+
+  sd_reset_release u_release_gather (
+    .clk(clk_core),
+    .rst_n(core_rst_n),
+    .test_mode(test_mode),
+    .rst_release_n(gather_rst_n)
+  );
+
+  sd_reset_release u_release_snapbuf (
+    .clk(clk_core),
+    .rst_n(core_rst_n),
+    .test_mode(test_mode),
+    .rst_release_n(snapbuf_rst_n)
+  );
+
+  sd_reset_release u_release_fft (
+    .clk(clk_core),
+    .rst_n(core_rst_n),
+    .test_mode(test_mode),
+    .rst_release_n(fft_rst_n)
+  );
+
+  sd_reset_release u_release_newton (
+    .clk(clk_core),
+    .rst_n(core_rst_n),
+    .test_mode(test_mode),
+    .rst_release_n(newton_rst_n)
+  );
+
+  sd_reset_release u_release_sincos (
+    .clk(clk_core),
+    .rst_n(core_rst_n),
+    .test_mode(test_mode),
+    .rst_release_n(sincos_rst_n)
+  );
+
+  sd_reset_release u_release_result (
+    .clk(clk_core),
+    .rst_n(core_rst_n),
+    .test_mode(test_mode),
+    .rst_release_n(result_rst_n)
+  );
+
+  sd_reset_release u_release_csr_core (
+    .clk(clk_core),
+    .rst_n(core_rst_n),
+    .test_mode(test_mode),
+    .rst_release_n(csr_core_rst_n)
+  );
+
   sd_clock_mux u_csr_clock (
     .clk_functional(clk_csr),
     .clk_test(clk_core),
@@ -155,7 +238,7 @@ module senna_doa
   // ingest and store
   sd_ingest u_ingest (
     .clk(clk_core),
-    .rst_n(core_rst_n),
+    .rst_n(ingest_rst_n),
     .clear(clear),
     .scan_en(scan_en),
     .enable(enable),
@@ -182,7 +265,7 @@ module senna_doa
 
   sd_desc_ring u_desc_ring (
     .clk(clk_core),
-    .rst_n(core_rst_n),
+    .rst_n(desc_ring_rst_n),
     .clear(clear),
     .scan_en(scan_en),
     .desc_push(desc_push),
@@ -205,7 +288,7 @@ module senna_doa
 
   sd_store u_store (
     .clk(clk_core),
-    .rst_n(core_rst_n),
+    .rst_n(store_rst_n),
     .clear(clear),
     .scan_en(scan_en),
     .store_write(store_write),
@@ -221,7 +304,7 @@ module senna_doa
   // gather and snapshot buffer
   sd_gather u_gather (
     .clk(clk_core),
-    .rst_n(core_rst_n),
+    .rst_n(gather_rst_n),
     .clear(clear),
     .scan_en(scan_en),
     .slots_used(slots_used),
@@ -253,7 +336,7 @@ module senna_doa
     .ROT_LANES(ROT_LANES)
   ) u_snapbuf (
     .clk(clk_core),
-    .rst_n(core_rst_n),
+    .rst_n(snapbuf_rst_n),
     .clear(clear),
     .scan_en(scan_en),
     .entry_write(entry_write),
@@ -285,7 +368,7 @@ module senna_doa
   // beam and refine
   sd_fft u_fft (
     .clk(clk_core),
-    .rst_n(core_rst_n),
+    .rst_n(fft_rst_n),
     .clear(clear),
     .scan_en(scan_en),
     .beam_pending(beam_pending),
@@ -311,7 +394,7 @@ module senna_doa
     .ROT_LANES(ROT_LANES)
   ) u_newton (
     .clk(clk_core),
-    .rst_n(core_rst_n),
+    .rst_n(newton_rst_n),
     .clear(clear),
     .scan_en(scan_en),
     .peak_valid(peak_valid),
@@ -341,7 +424,7 @@ module senna_doa
 
   sd_sincos u_sincos (
     .clk(clk_core),
-    .rst_n(core_rst_n),
+    .rst_n(sincos_rst_n),
     .clear(clear),
     .scan_en(scan_en),
     .lookup_request(lookup_request),
@@ -372,7 +455,7 @@ module senna_doa
   // result and registers
   sd_result u_result (
     .clk(clk_core),
-    .rst_n(core_rst_n),
+    .rst_n(result_rst_n),
     .scan_en(scan_en),
     .result_valid(result_valid),
     .result(result),
@@ -389,7 +472,7 @@ module senna_doa
 
   sd_csr u_csr (
     .clk(clk_core),
-    .rst_n(core_rst_n),
+    .rst_n(csr_core_rst_n),
     .scan_en(scan_en),
     .csr_clk(csr_clock),
     .csr_rst_n(csr_rst_n),

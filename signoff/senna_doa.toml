@@ -46,7 +46,7 @@ reason = "test_mode bypasses both reset synchronizers in shift; the tester holds
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "an outside pin; asserts asynchronously, released through u_reset_core and u_reset_csr"
+reason = "an outside pin; asserts asynchronously, released through u_reset_core and u_reset_csr, then in the core domain through one u_release_* register for each unit, all fed by u_reset_core"
 
 [[crossing]]
 scheme = "synchroniser"

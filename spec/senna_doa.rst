@@ -297,8 +297,11 @@ Reset
 -----
 
 ``rst_n`` asserts asynchronously in both clock domains. Each domain releases it through its own two-stage
-synchronizer, so the core domain leaves reset two ``clk_core`` edges and the register domain two ``clk_csr`` edges
-after ``rst_n`` rises. The minimum width of a ``rst_n`` pulse is 40 ns (two ``clk_csr`` periods).
+synchronizer. In the core domain the synchronized reset then passes one release register for each unit (ingest,
+descriptor ring, store, gather, snapshot buffer, beam, refine, tables, result and the register block's core side),
+all of which sample it on the same edge. The core domain therefore leaves reset three ``clk_core`` edges and the
+register domain two ``clk_csr`` edges after ``rst_n`` rises. The minimum width of a ``rst_n`` pulse is 40 ns (two
+``clk_csr`` periods), which also covers the three core stages (21.9 ns).
 
 * During reset ``snap_ready``, ``res_valid`` and ``csr_ack`` are low, so no port accepts or offers a transfer.
 * Reset clears every register of the pipeline, the status, counters, control (``enable`` = 0) and the result
