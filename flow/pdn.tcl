@@ -19,10 +19,44 @@ add_pdn_stripe -grid core -layer TopMetal1 -width 3.0 -spacing 34.8 -pitch 75.6 
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # memory grids
-# Each memory's VDD!, VDDARRAY! and VSS! pins run upright on Metal4 across its whole width, about 11 um apart.
-# Metal5 straps 30 um apart cross them all; every 38.8 um band of VDD! and 73.3 um band of VDDARRAY! holds one.
-define_pdn_grid -name memories -macro -voltage_domains CORE -grid_over_boundary \
-  -cells {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
-add_pdn_stripe -grid memories -layer Metal5 -width 2.0 -spacing 13.0 -pitch 30.0 -offset 4.0
-add_pdn_connect -grid memories -layers {Metal4 Metal5}
-add_pdn_connect -grid memories -layers {Metal5 TopMetal1}
+# Each memory's VDD!, VDDARRAY! and VSS! pins run upright on Metal4 across its whole height, about 11 um apart, and
+# VDDARRAY! only over the part away from the pin edge. Metal5 straps in pairs, a VDD and a VSS strap every 28 um,
+# cross them all, and at least two VDD straps cross VDDARRAY!. The signal pins sit on one edge, and a wire that
+# comes over the memory on Metal5 reaches its pin along that edge. A strap there cuts it off (6 Metal5 shorts at
+# the first strap 4 um inside the pin edge, run P18), so every strap keeps 12 um, about 28 Metal5 tracks, clear of
+# the pin edge. Each memory and orientation gets its own grid, since pdngen counts the offset from the memory's
+# lower edge to the first strap's centre.
+set strap_width 2.0
+set strap_spacing 12.0
+set strap_pitch 28.0
+set pin_band 12.0
+set far_margin 1.0
+set pins_down_orients {R0 MY}
+set pins_up_orients {MX R180}
+set memory_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && [$master getName] ni $memory_masters} {
+    lappend memory_masters [$master getName]
+  }
+}
+if {[llength $memory_masters] != 3} {
+  utl::error FLW 970 "expected 3 memory masters, found [llength $memory_masters]"
+}
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set pair_step [expr {$strap_width + $strap_spacing}]
+foreach name $memory_masters {
+  set height [expr {double([[[ord::get_db] findMaster $name] getHeight]) / $dbu}]
+  set straps [expr {int(floor(($height - $pin_band - $far_margin - $strap_width) / $pair_step)) + 1}]
+  set pairs [expr {$straps / 2}]
+  set down_offset [expr {$pin_band + $strap_width / 2}]
+  set up_offset [expr {$height - $pin_band - $strap_width / 2 - (2 * $pairs - 1) * $pair_step}]
+  foreach {side orients offset} [list down $pins_down_orients $down_offset up $pins_up_orients $up_offset] {
+    define_pdn_grid -name memories_${name}_$side -macro -voltage_domains CORE -grid_over_boundary \
+      -cells [list $name] -orient $orients
+    add_pdn_stripe -grid memories_${name}_$side -layer Metal5 -width $strap_width -spacing $strap_spacing \
+      -pitch $strap_pitch -offset [format %.3f $offset] -number_of_straps $pairs
+    add_pdn_connect -grid memories_${name}_$side -layers {Metal4 Metal5}
+    add_pdn_connect -grid memories_${name}_$side -layers {Metal5 TopMetal1}
+  }
+}

@@ -18,6 +18,8 @@ FFT_BAND = 420.0
 CHANNEL_HALO = 10.0
 CHANNEL_MOUTH = 40.0
 PIN_EDGE_HALO = 40.0
+# Metal5 straps of the memory grids stay this far inside a memory's pin edge
+PIN_ACCESS_BAND = 12.0
 CHAINS = 8
 CHAIN_BALANCE = 0.01
 SETTINGS = {
@@ -78,6 +80,17 @@ def keep_out(facts, findings, inst, depth):
                                  f"{100 * share:.0f}% covered")
 
 
+def pin_access(facts, findings, inst):
+    edge = geometry.pin_edge(facts, inst)
+    x0, y0, x1, y1 = inst["box"]
+    band = {"bottom": [x0, y0, x1, y0 + PIN_ACCESS_BAND], "top": [x0, y1 - PIN_ACCESS_BAND, x1, y1],
+            "left": [x0, y0, x0 + PIN_ACCESS_BAND, y1], "right": [x1 - PIN_ACCESS_BAND, y0, x1, y1]}[edge]
+    inside = [shape for shape in facts["memory_supply"] if geometry.overlap(shape["box"], band) > 1e-6]
+    example = f", e.g. {inside[0]['net']} on {'/'.join(inside[0]['layers'])} at {inside[0]['box']}" if inside else ""
+    findings.check(not inside, f"{inst['name']}: {len(inside)} supply shapes within {PIN_ACCESS_BAND:.0f} um of its "
+                               f"{edge} pin edge{example}")
+
+
 def memories(facts, findings):
     core = facts["core"]
     notch = geometry.notch(facts)
@@ -93,6 +106,7 @@ def memories(facts, findings):
         if inst["kind"] == "block":
             findings.check(all(on_grid(value) for value in inst["box"]), f"{inst['name']}: off the manufacturing grid")
             findings.check(inst["status"] in ("FIRM", "LOCKED"), f"{inst['name']}: placement status {inst['status']}")
+            pin_access(facts, findings, inst)
             findings.check(not inst["off_track_pins"],
                            f"{inst['name']}: {inst['off_track_pins']} signal pins that no horizontal track crosses")
 

@@ -178,7 +178,26 @@ foreach bterm [$block getBTerms] {
   lappend pins "{\"name\": [quote [$bterm getName]], \"io\": \"[$bterm getIoType]\", \"signal\": \"[$bterm getSigType]\",\
 \"shapes\": [list_json $shapes]}"
 }
+# supply shapes over the memories on the signal layers Metal2 to Metal5 and their cuts
+set signal_layers {Metal2 Metal3 Metal4 Metal5 Via1 Via2 Via3 Via4}
+set memory_boxes [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}}]
+proc over_memory {sbox} {
+  foreach rect $::memory_boxes {
+    if {[$sbox xMax] > [$rect xMin] && [$sbox xMin] < [$rect xMax] && [$sbox yMax] > [$rect yMin] && [$sbox yMin] < [$rect yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+proc via_layers {sbox} {
+  set via [$sbox getTechVia]
+  if {$via eq "NULL"} {
+    set via [$sbox getBlockVia]
+  }
+  return [lsort -unique [lmap via_box [$via getBoxes] {[$via_box getTechLayer] getName}]]
+}
 set supply_layers {}
+set memory_supply {}
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} {
     continue
@@ -186,7 +205,15 @@ foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach sbox [$swire getWires] {
       if {![$sbox isVia]} {
-        dict incr supply_layers [[$sbox getTechLayer] getName]
+        set layers [list [[$sbox getTechLayer] getName]]
+        dict incr supply_layers [lindex $layers 0]
+      } else {
+        set layers [via_layers $sbox]
+      }
+      set on_signal_layer [llength [lmap layer $layers {expr {$layer in $signal_layers ? $layer : [continue]}}]]
+      if {$on_signal_layer && [over_memory $sbox]} {
+        lappend memory_supply "{\"net\": [quote [$net getName]], \"layers\": [list_json [lmap layer $layers {quote $layer}]],\
+\"box\": [box $sbox]}"
       }
     }
   }
@@ -203,6 +230,7 @@ puts $out "{\"odb\": [quote $::env(CHECK_ODB)],"
 puts $out "\"die\": [box [$block getDieArea]], \"core\": [box [$block getCoreArea]],"
 puts $out "\"masters\": {[join [lmap {name text} $masters {format "%s: %s" [quote $name] $text}] ", "]},"
 puts $out "\"supply_layers\": {[join [lmap {layer count} $supply_layers {format "%s: %d" [quote $layer] $count}] ", "]},"
+puts $out "\"memory_supply\": [list_json $memory_supply],"
 puts $out "\"rows\": [list_json $rows],"
 puts $out "\"blockages\": [list_json $blockages],"
 puts $out "\"obstructions\": [list_json $obstructions],"
