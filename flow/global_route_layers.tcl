@@ -12,22 +12,11 @@ set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4-Metal5 0.1
 
-# residual overflow
-# The incremental routes after repair would stop on the few units of overflow that the first route leaves at the
-# store banks' pin edges (GRT-0116); every global route of the stage allows them, as GLOBAL_ROUTE_ARGS does for the
-# first, and the detailed router resolves them.
-if {[info commands global_route_strict] eq ""} {
-  rename global_route global_route_strict
-  proc global_route {args} {
-    global_route_strict -allow_congestion {*}$args
-  }
-}
-
-# store feed and mouth buffers
+# store feed, mouth and memory pin buffers
 # Repair on global-route parameters stops on a net whose load is a dont-touch buffer (RSZ-3006), so the buffers
 # lose that mark here. Every repair_timing of the stage skips buffer removal instead, which keeps them.
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match store_feed_* [$inst getName]] || [string match store_mouth_* [$inst getName]]} {
+  if {[regexp {^(store_feed|store_mouth|sram_input|sram_output)_} [$inst getName]]} {
     $inst setDoNotTouch 0
   }
 }

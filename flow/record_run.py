@@ -5,6 +5,7 @@ import datetime
 import json
 import pathlib
 import re
+import sys
 
 STAGE_LOGS = {
     "synth": [],
@@ -17,6 +18,20 @@ STAGE_LOGS = {
     "route-repair": [],
     "finish": ["6_report.json"],
 }
+
+# A repair that estimates a changed net with wire-load models (EST-0027) sizes it for a net that does not exist.
+STAGE_TEXT_LOGS = {
+    "synth": [],
+    "floorplan": ["2_*.log"],
+    "global-place": ["3_1_*.log", "3_2_*.log", "3_3_*.log"],
+    "place": ["3_4_*.log", "3_5_*.log"],
+    "cts": ["4_1_cts.log"],
+    "global-route": ["5_1_grt.log"],
+    "route": ["5_2_route.log", "5_3_fillcell.log"],
+    "route-repair": ["5_4_route_extract.log", "5_4_route_repair.log"],
+    "finish": ["6_*.log"],
+}
+FORBIDDEN = ["EST-0027"]
 
 
 def main():
@@ -43,6 +58,12 @@ def main():
         found = re.findall(r"Routability final weighted congestion: ([\d.]+)", text)
         congestion = found[-1] if found else "-"
     outline = json.loads((work.parent / "outline.json").read_text())
+    for pattern in STAGE_TEXT_LOGS[args.stage]:
+        for path in sorted(logs.glob(pattern)):
+            for message in FORBIDDEN:
+                count = path.read_text(errors="replace").count(message)
+                if count:
+                    sys.exit(f"record_run: {path.name} prints {message} {count} times; the stage fails")
 
     prefix = {"floorplan": "floorplan__", "global-place": "globalplace__", "place": "detailedplace__",
               "cts": "cts__", "global-route": "globalroute__", "route": "detailedroute__", "finish": "finish__"}.get(args.stage, "")
