@@ -140,6 +140,22 @@ Clocks and modes
 * Clock gates (``sg13g2_slgcp_1``) sit in the RTL on every register bank with an enable; their test enable is
   ``scan_en``.
 
+Reset
+-----
+
+* ``rst_n`` asserts every register asynchronously. ``u_reset_core`` and ``u_reset_csr`` release it through two
+  flip-flops each, in their own clock domain.
+* In the core domain the synchronized reset feeds one release register for each unit (``u_release_ingest`` to
+  ``u_release_csr_core``, 10 in all), and each unit's registers take their reset from that register alone. The
+  placer puts each release register among its unit's registers, so the largest reset net is one unit's (2,125
+  pins in the snapshot buffer, 2,042 in refine) instead of the 7,187 pins that crossed the die in run P18 and
+  missed recovery by 0.87 ns.
+* Every release register samples the same synchronized reset, so every unit leaves reset on the same edge, three
+  ``clk_core`` edges after ``rst_n`` rises. Separate synchronizers for each unit could resolve a late ``rst_n`` rise
+  one cycle apart and release a unit before its neighbour.
+* Recovery at a unit's registers is timed from the release register's clock, within one 7.30 ns cycle.
+* ``test_mode`` bypasses the synchronizers and the release registers, so that scan controls every reset directly.
+
 Clock tree
 ----------
 
@@ -159,8 +175,10 @@ Power
 -----
 
 Metal1 followpins and TopMetal1 vertical straps, each net every 75.6 um, form the block's grid and supply pins.
-Metal5 carries only the macro grids: straps 2.0 um wide every 30 um across each SRAM's Metal4 supply pins (VDD!,
-VDDARRAY!, VSS!). Metal5 straps over the standard cells cover the other net's via stacks, and the grid generator then
+Metal5 carries only the macro grids: straps 2.0 um wide in VDD and VSS pairs every 28 um across each SRAM's Metal4
+supply pins (VDD!, VDDARRAY!, VSS!). Every strap stays at least 12 um from the SRAM's pin edge, so that about 28
+Metal5 tracks along the pin row stay free for the wires that reach the pins over the macro (run P18 had 6 shorts
+where such wires crossed a strap 4 um inside the pin edge). Metal5 straps over the standard cells cover the other net's via stacks, and the grid generator then
 stops (PDN-0179), so the plan's Metal5 straps are kept to the macros. The drop target is 3% of the supply per rail.
 
 For 200 mW (150 mA a rail, up to 0.4 A/mm2 where cells are packed to 65%), a Metal1 rail of 0.307 ohm/um between
