@@ -23,8 +23,8 @@ proc distance {a b} {
   return [expr {abs($ax - $bx) + abs($ay - $by)}]
 }
 
-proc add_buffer {name input output x y} {
-  global block buffer_master vdd vss
+# hooks are sourced inside a procedure, so the database objects are passed in
+proc add_buffer {block buffer_master vdd vss name input output x y} {
   set buffer [odb::dbInst_create $block $buffer_master $name]
   [$buffer findITerm A] connect $input
   [$buffer findITerm X] connect $output
@@ -83,7 +83,7 @@ foreach memory [$block getInsts] {
       $iterm disconnect
       $iterm connect $pin_net
     }
-    add_buffer sram_input_$inputs $net $pin_net [expr {$sum / [llength $iterms]}] $row_y
+    add_buffer $block $buffer_master $vdd $vss sram_input_$inputs $net $pin_net [expr {$sum / [llength $iterms]}] $row_y
     incr inputs
   }
 
@@ -109,7 +109,7 @@ foreach memory [$block getInsts] {
       $load connect $load_net
     }
     lassign [$iterm getAvgXY] found x y
-    add_buffer sram_output_$outputs $net $load_net $x $row_y
+    add_buffer $block $buffer_master $vdd $vss sram_output_$outputs $net $load_net $x $row_y
     incr outputs
   }
 }

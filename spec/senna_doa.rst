@@ -299,21 +299,27 @@ Reset
 ``rst_n`` asserts asynchronously in both clock domains. Each domain releases it through its own two-stage
 synchronizer. In the core domain the synchronized reset then passes one release register for each unit (ingest,
 descriptor ring, store, gather, snapshot buffer, beam, refine, tables, result and the register block's core side),
-all of which sample it on the same edge. The core domain therefore leaves reset three ``clk_core`` edges and the
-register domain two ``clk_csr`` edges after ``rst_n`` rises. The minimum width of a ``rst_n`` pulse is 40 ns (two
-``clk_csr`` periods), which also covers the three core stages (21.9 ns).
+all of which sample it on the same edge. The core domain therefore leaves reset three ``clk_core`` edges after
+``rst_n`` rises, or four when the rise falls inside the first stage's recovery window, and the register domain two
+or three ``clk_csr`` edges. A register request in the first ``clk_csr`` cycle after the register domain's release
+thus always finds the core domain out of reset. The minimum width of a ``rst_n`` pulse is 40 ns (two ``clk_csr``
+periods).
 
 * During reset ``snap_ready``, ``res_valid`` and ``csr_ack`` are low, so no port accepts or offers a transfer.
 * Reset clears every register of the pipeline, the status, counters, control (``enable`` = 0) and the result
   register. SRAM contents, including the sine and cosine tables, are kept.
 * A register request that is high when the register domain leaves reset is served as a new request.
-* In test mode (``test_mode`` = 1) the synchronizers are bypassed, so that scan controls the resets.
+* A reset that asserts while a register-port write to a table is under way can change the table's inputs inside
+  its setup window, so the tables must be loaded again after such a reset.
+* In test mode (``test_mode`` = 1) the synchronizers and the release registers are bypassed, so that scan controls
+  the resets.
 
 Scan and clock gating
 ---------------------
 
 Every flip-flop is a scan flip-flop on one of 8 chains (``scan_in``/``scan_out``). ``scan_en`` = 1 selects shift.
-``test_mode`` = 1 bypasses the reset synchronizers and clocks the register domain from ``clk_core``. Clock gates have
+``test_mode`` = 1 bypasses the reset synchronizers and release registers and clocks the register domain from
+``clk_core``. Clock gates have
 a test enable driven by ``scan_en``, so that every flip-flop shifts. Outside test mode ``scan_en`` and ``test_mode``
 must be 0. ``scan_out`` is 0 in the RTL, before chain insertion.
 
