@@ -12,11 +12,11 @@ set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4-Metal5 0.1
 
-# store feed, mouth and memory pin buffers
+# store feed and mouth buffers
 # Repair on global-route parameters stops on a net whose load is a dont-touch buffer (RSZ-3006), so the buffers
 # lose that mark here. Every repair_timing of the stage skips buffer removal instead, which keeps them.
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[regexp {^(store_feed|store_mouth|sram_input|sram_output)_} [$inst getName]]} {
+  if {[regexp {^(store_feed|store_mouth)_} [$inst getName]]} {
     $inst setDoNotTouch 0
   }
 }

@@ -23,17 +23,16 @@ proc distance {a b} {
   return [expr {abs($ax - $bx) + abs($ay - $by)}]
 }
 
-# hooks are sourced inside a procedure, so the database objects are passed in
+# Hooks are sourced inside a procedure, so the database objects are passed in. The buffers stay free for repair:
+# hold repair stops on a net whose only load is a dont-touch cell (RSZ-3009 in run P21's tree stage).
 proc add_buffer {block buffer_master vdd vss name input output x y} {
   set buffer [odb::dbInst_create $block $buffer_master $name]
   [$buffer findITerm A] connect $input
   [$buffer findITerm X] connect $output
   $buffer setLocation [expr {$x - [$buffer_master getWidth] / 2}] $y
   $buffer setPlacementStatus PLACED
-  # global_connect leaves dont-touch cells alone
   [$buffer findITerm VDD] connect $vdd
   [$buffer findITerm VSS] connect $vss
-  $buffer setDoNotTouch 1
 }
 
 set inputs 0
