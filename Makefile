@@ -47,7 +47,7 @@ signoff: finish
 	exit $$status
 
 # what CI runs on every landing
-ci: model-test vectors-check x-check function ci-flow
+ci: model-test vectors-check eco-vectors-check x-check function ci-flow
 
 # four-state simulation in Icarus: no control output unknown after reset
 # XCHECK_REPLACE lists files compiled in place of the design files of the same name
@@ -79,3 +79,6 @@ scan-flush-bad:
 	    echo "scan-flush-bad: the $$damage copy was not rejected by the flush (exit $$status)"; exit 1; fi; \
 	done
 	@echo "scan-flush-bad: every damaged copy failed the flush"
+
+# the revision with both ECOs: patched sources and their vectors
+include eco/sources.mk

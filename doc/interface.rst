@@ -71,7 +71,8 @@ Ports
      - out
      - 64
      - core
-     - result word
+     - result word; bit 7 is the convergence flag in the revision with the step limit and convergence flag only,
+       and 0 in the base
    * - ``csr_req``
      - in
      - 1
@@ -174,8 +175,9 @@ Addresses are word addresses. An address not listed reads 0 and ignores writes.
      - ``STATUS``
      - RW1C
      - 0
-     - bit 0 framing error, bit 1 singular step, bit 2 reserved (0); sticky, cleared by writing 1; bit 8 (RO) busy:
-       a detection is stored or in the pipeline, or a result is offered
+     - bit 0 framing error, bit 1 singular step, bit 2 reserved (0) in the base and convergence in the revision with
+       the step limit and convergence flag only; sticky, cleared by writing 1; bit 8 (RO) busy: a detection is
+       stored or in the pipeline, or a result is offered
    * - 0x003
      - ``RESULTS``
      - RO
@@ -220,6 +222,11 @@ Addresses are word addresses. An address not listed reads 0 and ignores writes.
 The status bits are set in ``clk_core`` and read through the register port. A write of 1 to a status bit in the same
 core cycle in which the bit is set again leaves it set. ``clear`` and a status write take effect in the core cycle in
 which the request arrives there, before the acknowledge.
+
+In the revision with the step limit and convergence flag only, status bit 2 is set in the core cycle in which a result
+with ``res_data[7]`` = 1 enters the result register, and reset clears it. A read of ``STATUS`` returns the bits as
+they stand at the start of the core cycle in which the request arrives. The flag is specified in the Senna-DOA
+functional specification, section "Revision with the step limit and convergence flag".
 
 Boot sequence
 -------------

@@ -14,6 +14,13 @@ FLAG_RESET = 2
 FLAG_WAIT = 4
 FLAG_CLEAR = 8
 
+# revision with the step limit and convergence flag (Senna-DOA functional specification, section "Revision with
+# the step limit and convergence flag"); the base revision leaves these out
+LIMIT_U = 1 << 15
+LIMIT_D = 1 << 8
+GRADIENT_SHIFT_U = 2
+CONVERGED_U = 1 << 12
+
 
 # number formats
 
@@ -178,7 +185,27 @@ def power_fields(s0, e):
     return length + 2 * e, mantissa
 
 
-def iterate(elements, u, d, words_b, words_a):
+def negative_definite(det, haa):
+    return det > 0 and haa < 0
+
+
+def clamp(value, limit):
+    return max(-limit, min(limit, value))
+
+
+def limit_step(step):
+    """The applied step of the revision: a gradient step where the Newton step is singular, then clamped."""
+    gradient = step["singular"]
+    if gradient:
+        chosen_u = step["ga"] >> GRADIENT_SHIFT_U
+        chosen_d = step["gb"]
+    else:
+        chosen_u = step["dU"]
+        chosen_d = step["dD"]
+    return gradient, chosen_u, chosen_d, clamp(chosen_u, LIMIT_U), clamp(chosen_d, LIMIT_D)
+
+
+def iterate(elements, u, d, words_b, words_a, eco=False):
     phases = []
     interpolated = []
     rotated = []
@@ -254,7 +281,7 @@ def iterate(elements, u, d, words_b, words_a):
     Nb = hab * ga - haa * gb
     qa = 0
     qb = 0
-    singular = det <= 0 or haa >= 0
+    singular = not negative_definite(det, haa)
     if not singular:
         qa = scaled_quotient(Na, 15 + fg - fh, det)
         qb = scaled_quotient(Nb, 21 + fg - fh, det)
@@ -266,6 +293,14 @@ def iterate(elements, u, d, words_b, words_a):
     # update
     dU = (qa * 20861) >> 14
     dD = (qb * 20861) >> 18
+    limited = {}
+    if eco:
+        gradient, chosen_u, chosen_d, applied_u, applied_d = limit_step(
+            {"singular": singular, "ga": ga, "gb": gb, "dU": dU, "dD": dD})
+        limited = {"gradient": gradient, "newton_dU": dU, "newton_dD": dD, "chosen_dU": chosen_u,
+                   "chosen_dD": chosen_d}
+        dU = applied_u
+        dD = applied_d
     u_next = (u + dU) % (1 << 22)
     d_next = signed(d + dD, 16)
 
@@ -282,15 +317,16 @@ def iterate(elements, u, d, words_b, words_a):
         "dU": dU, "dD": dD, "U": u_next, "D": d_next,
     }
     step.update(sums)
+    step.update(limited)
     return step
 
 
-def newton(elements, peak, words_b, words_a=None):
+def newton(elements, peak, words_b, words_a=None, eco=False):
     u = peak << 16
     d = 0
     trace = []
     for _ in range(ITERATIONS):
-        step = iterate(elements, u, d, words_b, words_a)
+        step = iterate(elements, u, d, words_b, words_a, eco)
         trace.append(step)
         u = step["U"]
         d = step["D"]
@@ -303,6 +339,7 @@ def newton(elements, peak, words_b, words_a=None):
         "D": d,
         "iterations": len(trace),
         "singular": last["singular"],
+        "unconverged": eco and abs(last["dU"]) > CONVERGED_U,
         "power_exponent": exponent,
         "power_mantissa": mantissa,
         "trace": trace,
@@ -319,6 +356,7 @@ def result_word(detection_id, k, newton_out):
     word |= azimuth << 36
     word |= doppler << 20
     word |= power << 8
+    word |= int(newton_out.get("unconverged", False)) << 7
     word |= int(newton_out["singular"]) << 2
     word |= newton_out["iterations"] & 3
     return word
@@ -336,7 +374,7 @@ def make_desc(detection_id, range_bin, k):
     return ((detection_id & 0xFFF) << 20) | ((range_bin & 0x3FF) << 10) | ((k & 0xFF) << 2)
 
 
-def detection_result(detection, words_a=None, words_b=None):
+def detection_result(detection, words_a=None, words_b=None, eco=False):
     if words_a is None:
         words_a = table_words()
     if words_b is None:
@@ -344,7 +382,7 @@ def detection_result(detection, words_a=None, words_b=None):
     fields = decode_desc(detection["desc"])
     elements = derotate(elements_from_beats(detection["words"]), fields["k"], words_a)
     _, peak = fft64(elements)
-    refined = newton(elements, peak, words_b)
+    refined = newton(elements, peak, words_b, eco=eco)
     return result_word(fields["id"], fields["k"], refined)
 
 
@@ -390,7 +428,7 @@ class Ingest:
         return {"desc": desc, "words": words}
 
 
-def run_stream(stream, words_a=None, words_b=None):
+def run_stream(stream, words_a=None, words_b=None, eco=False):
     """Results of a beat stream of (flags, desc, data) records, as (segment, result word), and the final ingest."""
     if words_a is None:
         words_a = table_words()
@@ -408,9 +446,9 @@ def run_stream(stream, words_a=None, words_b=None):
             segment += 1
         detection = ingest.beat(bool(flags & FLAG_LAST), desc, data)
         if detection is not None:
-            results.append((segment, detection_result(detection, words_a, words_b)))
+            results.append((segment, detection_result(detection, words_a, words_b, eco)))
     return results, ingest
 
 
-def expected_results(stream, words_a=None, words_b=None):
-    return run_stream(stream, words_a, words_b)[0]
+def expected_results(stream, words_a=None, words_b=None, eco=False):
+    return run_stream(stream, words_a, words_b, eco)[0]

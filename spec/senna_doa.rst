@@ -334,3 +334,76 @@ Two functional changes follow the base revision (Senna-DOA implementation plan, 
 * Convergence flag: result bit 7 and status bit 2 are set when the last applied angle step exceeds 1/16 bin. The step
   compared is the one that the step limit selected and clamped, which is why the base holds step, gradient, Hessian
   and determinant until the result register loads.
+
+Revision with the step limit and convergence flag
+-------------------------------------------------
+
+The revision adds a step limit to the refiner and a convergence flag to the result. Everything that this section
+does not change is as in the base revision. Both changes are made on the routed base, so the ports are unchanged.
+
+Step limit
+^^^^^^^^^^
+
+The step limit lies between the step registers and the estimate registers and replaces the update of step 9 of the
+iteration. The step registers still hold the base's step: the Newton step, or zero for a singular step.
+
+1. Selection. A singular step (step 8) is replaced by the gradient step ``dU = ga >>> 2`` and ``dD = gb``. Any other
+   step keeps ``dU = (qa * 20861) >>> 14`` and ``dD = (qb * 20861) >>> 18``.
+2. Clamp. ``dU' = min(max(dU, -32768), 32768)`` and ``dD' = min(max(dD, -256), 256)``, which is plus or minus half an
+   FFT bin of azimuth and a quarter Doppler bin.
+3. Update. ``U = (U + dU') mod 2^22`` and ``D = D + dD'`` (16-bit two's complement).
+
+* The Hessian is negative definite when ``det > 0`` and ``haa < 0``. A determinant of 0 or ``haa`` = 0 counts as not
+  negative definite, as in the base's singular rule, and ``hbb`` needs no test because the two conditions make it
+  negative.
+* A quotient out of range (step 8) also takes the gradient step, because its Newton step lies beyond both clamps
+  (a magnitude of 83,443 or more for dU, or of 5,215 or more for dD) and the divider gives no direction for it.
+* The fraction is a quarter of ``ga`` for the azimuth and the whole ``gb`` for the Doppler. In the coordinates of the
+  solve, in which ``qa`` counts 2^-15 and ``qb`` 2^-21 units, both are the same fraction (pi 2^-19) of the gradient,
+  so the step points along the gradient.
+* ``ga`` and ``gb`` carry the gradient's own scaling (step 7), so the gradient step is a fixed fraction of the
+  gradient's direction. Its azimuth part is at most 32,768 (half a bin) and never reaches the clamp beyond that.
+* Rounding. ``ga >>> 2`` rounds towards minus infinity. The clamp acts on the integer step and adds no rounding. Its
+  bounds are symmetric, and a step of exactly plus or minus 32,768 or 256 passes unchanged.
+* The estimates, the next iteration and the convergence flag all see the applied step ``dU'``, ``dD'``.
+* The loop control is unchanged. A singular iteration still ends the loop and sets the singular flag and status bit,
+  so the applied step of such a last iteration is its gradient step.
+
+On the 200 targets of the accuracy test (model unit test ``test_accuracy_statistics_with_step_limit``) the azimuth
+error is at most 0.00017 bin, as in the base, and the residual Doppler error at most 0.23 bin (0.022 bin in the base).
+The first Newton steps of the residual Doppler are often several bins (3.7 bins for a target 0.4 bin from the peak),
+and the clamp lets D move a quarter bin an iteration, so three iterations no longer reach the base's Doppler accuracy.
+The test holds the errors to 0.0003 bin and 0.3 bin. On 100 pairs of targets 0.3 to 1.2 bin apart whose first step is
+singular (``test_gradient_steps_move_towards_the_targets``), the mean azimuth error to the nearer target falls from
+0.449 bin to 0.422 bin.
+
+Convergence flag
+^^^^^^^^^^^^^^^^
+
+.. list-table:: Changes of the revision at the ports and registers
+   :header-rows: 1
+
+   * - field
+     - base
+     - revision
+   * - ``res_data[7]``
+     - 0 (reserved)
+     - convergence flag: 1 when the magnitude of ``dU'`` of the last iteration run exceeds 4,096 (1/16 FFT bin)
+   * - ``STATUS`` bit 2
+     - 0 (reserved)
+     - sticky convergence bit, set by every result with the flag, cleared by writing 1 (RW1C)
+
+* The flag compares the applied step of the last iteration run. A magnitude of 4,096 gives 0 and one of 4,097
+  gives 1. The clamp cannot change the comparison, since 4,096 lies inside it, but the selection does: a singular
+  last iteration is judged by its gradient step.
+* The step, gradient and singular registers hold their values until the result register loads, so the flag is formed
+  in that cycle and loaded with the result. ``res_data[7]`` has its own flip-flop in the result register.
+* The status bit is set in the core cycle in which a result with the flag enters the result register. A result that
+  a clear removes before it reaches the result register never sets it.
+* A write of 1 to bit 2 of ``STATUS`` in the core cycle in which a result sets the bit leaves it set, as for the other
+  status bits. A read of ``STATUS`` returns the bits as they stand at the start of the core cycle in which the request
+  arrives, the cycle in which a write acts.
+* ``clear`` keeps the bit, as it keeps the other status bits. Reset clears the bit and the result register with its
+  flag.
+* The step limit adds no flip-flop, because the singular register already holds the selection from the step load to
+  the result. The convergence flag adds exactly two: ``res_data[7]`` and ``STATUS`` bit 2, both constant in the base.

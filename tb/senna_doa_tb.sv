@@ -369,9 +369,9 @@ module senna_doa_tb;
   task automatic load_vectors();
     string beats_path;
     string results_path;
-    beats_path = $sformatf("tb/vectors/%s.beats.hex", case_name);
-    results_path = $sformatf("tb/vectors/%s.results.hex", case_name);
-    open_check("tb/vectors/tables.hex");
+    beats_path = $sformatf("tests/cases/bench/%s.beats.hex", case_name);
+    results_path = $sformatf("tests/cases/bench/%s.results.hex", case_name);
+    open_check("tests/cases/bench/tables.hex");
     open_check(beats_path);
     open_check(results_path);
     for (int i = 0; i < MAX_BEATS; i++)
@@ -382,7 +382,7 @@ module senna_doa_tb;
     end
     for (int i = 0; i < 256; i++)
       table_mem[i] = '0;
-    $readmemh("tb/vectors/tables.hex", table_mem);
+    $readmemh("tests/cases/bench/tables.hex", table_mem);
     $readmemh(beats_path, beat_mem);
     $readmemh(results_path, result_mem);
     beat_count = -1;
@@ -397,7 +397,7 @@ module senna_doa_tb;
       finish_fail($sformatf("%s has no end line within %0d beats", beats_path, MAX_BEATS));
     if (result_count < 0)
       finish_fail($sformatf("%s has no end line within %0d results", results_path, MAX_RESULTS));
-    check_meta($sformatf("tb/vectors/%s.meta.hex", case_name));
+    check_meta($sformatf("tests/cases/bench/%s.meta.hex", case_name));
     for (int i = 0; i < beat_count; i++)
       if ($isunknown(beat_mem[i]))
         finish_fail($sformatf("%s line %0d is not hexadecimal", beats_path, i));

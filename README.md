@@ -139,7 +139,8 @@ Open:
 | `doc/` | interface, implementation plan, integration notes, design review, layout pictures |
 | `rtl/` | SystemVerilog, one module per file, `sd_pkg.sv` first |
 | `model/` | reference model, its unit tests, and the vector generator |
-| `tb/` | top-level bench and its generated vectors |
+| `tb/` | top-level bench |
+| `tests/cases/` | test inputs that the project generates (bench vectors of both revisions) |
 | `tests/units/` | unit benches; `tests/models/` holds cell models for them |
 | `tests/xcheck/`, `tests/scan/` | the four-state reset check and the scan flush bench |
 | `constraints/` | SDC by mode, and the flow's SDC |
@@ -161,6 +162,6 @@ and the ihp-sg13g2 kit in `$PDK_ROOT`.
 | `make -f Makefile.flow finish` | synthesis to GDS with the repair on the routed database, each stage redone only when its inputs' content changed |
 | `make clock-check`, `make scan-flush`, `make x-check` | the own clock tree, scan flush and four-state checks |
 | `make handoff` | hand-off views from the routed database |
-| `make vectors` | regenerate `tb/vectors` from the model |
+| `make vectors` | regenerate `tests/cases/bench` from the model |
 
 `.ci/run` calls `make ci`. The build folder is `build/`.
