@@ -8,7 +8,7 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 adjust_rc -cc_factor 1.12 -gndc_factor 1.12
 write_spef $::env(RESULTS_DIR)/6_final_slow.spef
-adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+adjust_rc -cc_factor 0.88 -gndc_factor 0.88
 write_spef $::env(RESULTS_DIR)/6_final_fast.spef
 read_spef -corner slow $::env(RESULTS_DIR)/6_final_slow.spef
 read_spef -corner fast $::env(RESULTS_DIR)/6_final_fast.spef
