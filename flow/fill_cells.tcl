@@ -19,3 +19,4 @@ puts "fill_cells: $joined supply pins of dont-touch cells connected"
 
 # the signal layers again: global routing had TopMetal1 in its range (global_route_layers.tcl)
 set_routing_layers -signal Metal2-Metal5
+source $::env(FLOW_SCRIPTS)/open_memory_interiors.tcl

@@ -179,6 +179,7 @@ global_route -end_incremental
 foreach obstruction $obstructions {
   odb::dbObstruction_destroy $obstruction
 }
+source $::env(FLOW_SCRIPTS)/open_memory_interiors.tcl
 
 # detailed route, antennas, fill
 set_routing_layers -signal Metal2-Metal5
