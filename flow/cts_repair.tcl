@@ -6,6 +6,7 @@ source $::env(FLOW_SCRIPTS)/clock_eco_leaves.tcl
 global_connect
 detailed_placement
 
+source $::env(FLOW_SCRIPTS)/free_store_buffers.tcl
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement

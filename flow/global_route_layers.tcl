@@ -55,20 +55,7 @@ foreach inst [$block getInsts] {
 }
 puts "global_route_layers: Metal5 closed over $interiors memory interiors"
 
-# store feed and mouth buffers
-# Repair on global-route parameters stops on a net whose load is a dont-touch buffer (RSZ-3006), so the buffers
-# lose that mark here. Every repair_timing of the stage skips buffer removal instead, which keeps them.
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[regexp {^(store_feed|store_mouth)_} [$inst getName]]} {
-    $inst setDoNotTouch 0
-  }
-}
-if {[info commands repair_timing_all_moves] eq ""} {
-  rename repair_timing repair_timing_all_moves
-  proc repair_timing {args} {
-    repair_timing_all_moves -skip_buffer_removal {*}$args
-  }
-}
+source $::env(FLOW_SCRIPTS)/free_store_buffers.tcl
 
 # antenna repair
 # Jumpers would move wires up onto TopMetal1, which has no capacity here, and the incremental route then stops
