@@ -82,3 +82,6 @@ scan-flush-bad:
 
 # the revision with both ECOs: patched sources and their vectors
 include eco/sources.mk
+
+# functional ECOs on the routed base
+include Makefile.eco
