@@ -6,8 +6,10 @@ set fft_master RM_IHPSG13_2P_256x32_c2_bm_bist
 set table_master RM_IHPSG13_1P_256x32_c2_bm_bist
 
 # channel and band widths from the floorplan plan
-# 100 um store channels: every wire into or out of a pair runs east-west in its channel (run P6)
-set store_channel [expr {[info exists ::env(STORE_CHANNEL_UM)] ? $::env(STORE_CHANNEL_UM) : 100.0}]
+# Every wire into or out of a pair runs east-west in its channel (run P6). With Metal5 closed over the banks'
+# interiors, 100 um channels lacked one east-west track on every gcell row of channels 1 and 2 (49 units of
+# overflow, run P21b), and 110 um left 4 (P22).
+set store_channel [expr {[info exists ::env(STORE_CHANNEL_UM)] ? $::env(STORE_CHANNEL_UM) : 110.0}]
 set store_pair_gap 20.0
 set store_channel_halo 10.0
 # FFT band: about 0.14 mm2 of butterfly, capture and peak logic at the placer's 60% density over the 703 um banks'

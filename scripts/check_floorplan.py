@@ -12,7 +12,7 @@ import layout_geometry as geometry
 GRID = 0.005
 # macros move up or down by less than a horizontal track so that a track crosses their pin row
 TRACK = 0.42
-STORE_CHANNEL = 100.0
+STORE_CHANNEL = 110.0
 STORE_PAIR_GAP = 20.0
 FFT_BAND = 420.0
 CHANNEL_HALO = 10.0
