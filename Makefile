@@ -32,8 +32,9 @@ mutants:
 coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage --out build/signoff-coverage
 
-# every stage to GDS, the project's own checks on the placed and routed design, and the whole sign-off run;
-# all parts run, and any failure fails the target
+# every stage to GDS, the project's own checks on the placed and routed design, and the whole sign-off run, then
+# the revision with both ECOs on the routed base and its own sign-off run; all parts run, and any failure fails
+# the target
 SIGNOFF_OUT := build/signoff/senna_doa
 
 .PHONY: signoff
@@ -44,6 +45,9 @@ signoff: finish
 	$(MAKE) clock-check CLOCK_CHECK_ODB=$(FLOW_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) scan-flush || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) eco-route eco-disturbance eco-signoff || status=1; \
+	$(MAKE) scan-flush SCAN_NETLIST=$(ECO_RESULTS_2)/6_final.v SCAN_CHAINS=$(ECO_RESULTS_2)/scan_chains.txt \
+	  SCAN_BUILD=build/scan_flush_eco || status=1; \
 	exit $$status
 
 # what CI runs on every landing

@@ -123,3 +123,103 @@ Second review
      - The base holds step, gradient, Hessian and determinant until the result register loads, and the convergence
        flag compares the step that the step limit selected and clamped.
      - Base: RTL requirement on sd_newton. The revisions are not built yet.
+
+Closure findings
+----------------
+
+A reading of the first whole sign-off run (P18) and of the flow behind it found the classes C-1 to C-9. The reset
+and power grid changes that followed were read again against the requirements alone (R3-1 to R3-4). Runs,
+records R9 and R10, give the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - C-1
+     - The tree is built stock and edited afterwards: register skew 0.70 ns and insertion 3.07 ns at slow (P19),
+       the gather's coefficient registers launched 1.05 ns after the product registers capture, store-pair
+       drivers with 16 leaves, 341 ps of clock slew on three capture registers.
+     - high
+     - The coefficient gate on the product gate's net, fanout splits and far-sink buffers moved into the tree stage,
+       ahead of its repair. A designed tree (gates at their registers, balanced through the gates, SRAM lead built
+       in) is not built yet.
+     - ``make clock-check`` on P21's tree: register skew 0.772 ns, against 0.35 ns: open. SRAM lead 0.686 ns, widest
+       leaf 8, 6 near the revision registers: pass. Designed tree (Runs, record R11): skew 0.393 ns, not yet in
+       the flow.
+   * - C-2
+     - Repair skipped on global-route parasitics, so detailed routing started at -1.21 ns and the route repair
+       sized changed nets on wire-load models (``EST-0027``).
+     - high
+     - Repair after the tree and at global route; a stage whose log prints ``EST-0027`` fails
+       (``flow/record_run.py``, seen to fail on a log that prints it).
+     - P21 after the tree: -0.076 ns. Repair at global route not reached (global routing does not finish).
+   * - C-3
+     - The flow's final report read -0.53 ns where sign-off read -1.04 ns: platform cut resistances of 2 ohm and
+       nominal capacitance.
+     - medium
+     - ``flow/parasitics.tcl`` (cut resistances of the technology LEF, capacitance 1.12 at slow and 0.88 at fast);
+       ``make -f Makefile.flow final-timing`` extracts the finished block as sign-off does. The fast corner of the
+       route repair's extraction was 0.79 of nominal (``adjust_rc`` scales the extracted values) and is now 0.88.
+     - Comparison with sign-off not made yet: no routed database since the change.
+   * - C-4
+     - One 7,187-pin reset net from ``u_reset_core`` built of ``sg13g2_buf_1`` chains: recovery -0.87 ns (P18).
+     - high
+     - A release register for each unit; the core domain leaves reset three or four ``clk_core`` edges after
+       ``rst_n`` rises (specification, section "Reset").
+     - Bench (every reset run) passes on the RTL; P21's netlist holds 10 release nets, the largest 2,125 pins.
+       Recovery not timed on a routed database yet.
+   * - C-5
+     - The first Metal5 strap of each memory grid lay 4 um inside the pin edge: 6 shorts and an LVS short (P18).
+     - high
+     - Straps 12 um or more from the pin edge; memory interiors closed to global routing beyond the pin row.
+     - Floorplan check fails on a supply shape in the band (12 findings on P19, pass on P21). Global routing still
+       overflows: 52 in P21b, 4 in P22 with 110 um channels: open.
+   * - C-6
+     - SRAM inputs behind far drivers (``A_MEN`` of bank 5 at 1.55 ns) and read data on 102 fF.
+     - medium
+     - A buffer beside every memory input with a driver over 60 um away and every read-data pin with a load over
+       150 um away (``flow/sram_pins.tcl``).
+     - 824 and 360 buffers on P21; electrical check not run since.
+   * - C-7
+     - ``u_newton`` carry-save registers on 370 fF (``sum_a[28]``, ``carry_q[29]`` of the multiplier).
+     - medium
+     - Repair on global-route parasitics with 10% capacitance margin; the registers fan out to the partial-product
+       logic, which repair buffers.
+     - Not reached in P21.
+   * - C-8
+     - Hold -0.21 ns on the store pairs' scan inputs at fast.
+     - medium
+     - Hold repair after the tree and at global route at both corners. The kit has one fast view of its SRAMs,
+       ``fast_1p32V_m55C``, and both the flow and sign-off's fast corner read it.
+     - P21 after the tree: +0.031 ns (316 buffers); sign-off not run since.
+   * - C-9
+     - The pending list had nine stale rows after P18.
+     - low
+     - Rows are rewritten after each whole run.
+     - ``signoff/pending`` holds P18's misses only.
+   * - R3-1
+     - The 10 release registers have equal inputs; a flat synthesis merges them into one that drives every reset pin.
+     - high
+     - None needed in this flow: synthesis keeps the module hierarchy (``SYNTH_HIERARCHICAL``).
+     - P21's synthesized netlist: 10 release registers on 10 nets.
+   * - R3-2
+     - A reset asserted during a table write changes the table's inputs inside its setup window.
+     - medium
+     - The specification requires the tables to be loaded again after such a reset.
+     - Specification, section "Reset". No simulation with timing checks.
+   * - R3-3
+     - The release latency was stated as exact, but an asynchronous rise can miss the first edge.
+     - low
+     - Three or four ``clk_core`` edges, two or three ``clk_csr`` edges.
+     - Specification, section "Reset"; the bench's reset runs pass with the three-edge release. No run covers the
+       fourth edge.
+   * - R3-4
+     - The specification named only the synchronizers as bypassed in test mode.
+     - low
+     - The release registers are named too.
+     - Specification, sections "Reset" and "Scan and clock gating".

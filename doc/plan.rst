@@ -107,7 +107,7 @@ synthesis report. The L's core area is ``S^2 (1 - 0.4 x 0.45) = 0.82 S^2``.
 * The die is square. The notch (x 0.6S to S, y 0.55S to S) is closed by a hard placement blockage and routing
   obstructions on every layer, and holds no row, strap or pin.
 * Store column: the 8 store banks lie flush with the west and north core edges in 4 facing pairs, lower bank pins up,
-  upper bank pins down, around a 100 um channel; pairs lie 20 um apart. The channel side has a 10 um halo, which leaves
+  upper bank pins down, around a 110 um channel (100 um up to run P21); pairs lie 20 um apart. The channel side has a 10 um halo, which leaves
   80 um of rows for each pair's 128 capture flip-flops, its 4:1 selection (``gen_pair[p].u_pair``) and the banks'
   412 tie cells. The plan's 60 um channel gave the rows that review item DR-5 asks for, but global routing found it
   short of east-west tracks (run P8), since every wire of a pair leaves through its channel.

@@ -224,6 +224,40 @@ unless a row says otherwise. Cells are those of synthesis, buffers and ties asid
      - 41 Metal5 shorts, against the band and the strap, of the same five nets
      - same
      - 2,390
+   * - P21a
+     - RTL of ``3059edd`` (reset release register per unit), flow of ``7d763c9`` to ``33e5758``: memory grid
+       straps 12 um clear of the pin edges, estimates at sign-off's parasitic conventions, drivers beside memory
+       pins, clock branch edits in the tree stage, repair at global route, no congestion allowed (record R10)
+     - global route, ended on ``GRT-0116``
+     - -0.238 placed, -0.076 after the tree and its repair (placement estimates)
+     - -1.05 placed, -72.3 after the tree (all endpoints)
+     - 0.031 after the tree (316 hold buffers)
+     - placement 0.0997; global route 48 (38 on turns inside banks 2 to 5, 10 at channel mouths)
+     - not run
+     - 69,259 logic (82,330 placed cells in all)
+     - 2,390
+   * - P21b
+     - P21a with Metal5 closed to global routing over memory interiors beyond the pin gcell row and a Metal3
+       reserve of 0.25 (``30d0554``; a region adjustment first tried had underflowed, ``GRT-0113``)
+     - global route, ended on ``GRT-0116``
+     - same tree as P21a
+     - same
+     - same
+     - global route 52 (49 horizontal at the east ends of store channels 1 and 2)
+     - not run
+     - same
+     - 2,390
+   * - P22
+     - P21b with 110 um store channels (flow variant ``ch110``, ``11daf0f``; committed as the default in ``eaf3cb9``)
+     - global route, ended on ``GRT-0116``
+     - -0.140 after the tree and its repair (placement estimates)
+     - -73.5 after the tree (all endpoints)
+     - 0.030 after the tree (467 hold buffers)
+     - global route 4 (Metal5, one track short at x 756 to 763 um in store channel 2, beside a cluster of about
+       200 cells and 33 feed and mouth buffers at the channel's east end)
+     - not run
+     - same
+     - 2,390
 
 The flow's own record, which uses the flow SDC (``scan_en`` and ``test_mode`` free), read -2.55 ns for P1. That figure
 includes reset recovery and ``scan_en`` paths that functional mode holds constant (record R2).
@@ -629,3 +663,102 @@ five nets down across the strap, now through the band as well, and ended with 41
 it finds no path to these pins from the channel has not been found yet. The band is not kept. The
 committed stage is P19's with the placement source for changed nets; it has not yet run end to end. The strap's
 offset in the macro grids (``flow/pdn.tcl``), which a new floorplan stage would change, is the fix left to try.
+
+R10: closure run P21, to global routing
+---------------------------------------
+
+P21 starts from synthesis with every fix for the classes that P18's sign-off run showed, each at its cause:
+
+* Reset: one release register for each core unit after ``u_reset_core`` (``rtl/sd_reset_release.sv``). Synthesis
+  keeps the 10 registers on 10 nets; the largest carry 2,125 reset pins (snapshot buffer) and 2,042 (refine), where
+  P18 had one net of 7,187 pins across the die.
+* Memory grids: one grid for each memory and orientation, every Metal5 strap 12 um or more from the pin edge. The
+  floorplan check now fails on a supply shape in that band; on P19's placed database it reported 12 findings (42
+  to 79 shapes a memory), and on P21's it passes.
+* Estimates: ``flow/parasitics.tcl`` gives the flow the technology LEF's cut resistances (20 ohm on Via1 to Via4,
+  ten times the platform's) and 1.12 and 0.88 times the capacitance at slow and fast, as sign-off extracts.
+  Placement read -0.238 ns on these; the floorplan check reads 44.73% utilization over the L and passes every
+  item (``runs/reports/floorplan_check_p19_p21.txt``).
+* Memory pins: ``flow/sram_pins.tcl`` put a buffer beside 824 memory inputs whose driver lay more than 60 um away
+  and beside 360 read-data pins with a load more than 150 um away.
+* Tree: the gather's coefficient gate joins the product gate's clock net, drivers over 8 loads are split and far
+  sinks get a buffer, all before the tree's repair (25 buffers). Repair after the tree took setup from -0.756 to
+  -0.076 ns and hold from -0.302 to +0.031 ns (316 buffers), on placement estimates.
+
+The tree stage first stopped in hold repair on ``RSZ-3009 insert_buffer failed`` at a net whose only load was a
+dont-touch memory pin buffer; the buffers are now left free for repair. The project's clock check on the tree
+(``make clock-check``, slow corner) read:
+
+.. code-block:: text
+
+   "registers": 7113, "slow_register_insertion_ns": 2.890, "slow_register_skew_ns": 0.772,
+   "slow_macro_insertion_ns": 2.204, "slow_macro_skew_ns": 0.353, "slow_macro_lead_ns": 0.686,
+   "leaves": 1338, "widest_leaf": 8, "eco_leaves": 233, "eco_widest_leaf": 6
+
+The SRAM lead is inside 0.6 to 1.0 ns. Register skew (0.772 ns) is twice the 0.35 ns bar, which the tree stage does
+not yet meet.
+
+Global routing, with congestion no longer allowed, ended on ``GRT-0116`` three times:
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - change
+     - overflow
+     - where
+   * - P21a
+     - none
+     - 48
+     - 38 on gcells of no upright capacity one row inside the pin edges of banks 2 to 5 (wires that ran over a
+       bank on Metal5 and turned to a pin there), 10 at the east ends of store channels 1 and 2
+   * - (stopped)
+     - Metal5 region adjustment of 1.0 over memory interiors, lower Metal3 reserve in the mouths
+     - not read
+     - the adjustment underflowed (``GRT-0113 Underflow in reduce: cap, reducedCap: 0, 65534``) and the router
+       counted 2,345,692 Metal3 tracks against 1,181,787; stopped
+   * - P21b
+     - Metal5 obstructions over memory interiors beyond the pin gcell row (global routing only), Metal3 reserve 0.25
+     - 52
+     - 3 inside the banks; 49 horizontal, one track short on every gcell row of store channels 1 and 2 between
+       x 756 and 792 um (capacity 19 to 27 a gcell)
+
+The turns inside the banks were the global route of the wires that P18's detailed router took down across the
+first strap. With them closed, their demand moved into the channels, and the east ends of channels 1 and 2 lack
+about one east-west track in each of their 14 gcell rows. Channels 0 and 3 route. Widening the store channels from
+100 to 110 um adds about 1.4 gcell rows (some 35 tracks) to each; experiment P22 tries it.
+
+P22 widened the store channels to 110 um. Global routing then ended with 4 units of overflow, all in store
+channel 2 at x 756 to 763 um, where about 200 cells and 33 store feed and mouth buffers crowd the channel's east
+end (capacity 18 to 25 tracks a gcell there, 27 elsewhere). Setup after the tree read -0.140 ns and hold +0.030 ns
+on placement estimates. Detailed routing was not started, because global routing did not finish without overflow;
+spreading the buffers at the channel mouths is the next change.
+
+R11: clock structure experiments
+--------------------------------
+
+Eleven tree-stage experiments on P19's placed database built the tree from the data flow instead of editing a stock
+tree: clock gates moved to their registers, the SRAM clock pins taken off before the tree and hung on it at a net
+0.8 ns ahead of the mean, leaves at the store channel mouths, the tree builder's delay buffers stripped and every
+gated branch padded by timing to one target. Register skew at slow fell from 0.685 ns (committed stage) to 0.393
+ns, clock-pin slew at typical from 417 to 130 ps, and the SRAM lead rose from 0.549 to 0.738 ns; setup after repair
+read -0.59 ns (``u_newton/u_divider_b/remainder_q[13]``, cause not found) and hold -0.04 ns. The scripts are
+committed (``flow/clock_tree_prepare.tcl`` and ``flow/clock_tree_finish.tcl`` with the files they source) but not
+yet referenced by the flow, and the project's clock check now fails on register skew over 0.35 ns, clock-pin slew
+over 150 ps at typical and clock nets over 8 loads. ``runs/reports/clock_structure_experiments.rst`` holds the
+experiment table.
+
+R12: functional ECOs on P19
+---------------------------
+
+``make eco-sources`` applies ``eco/step_limit.patch`` and ``eco/convergence_flag.patch`` to a copy of the RTL and
+bench; the ECO bench passes on it (12 runs, with the limit and convergence cases) and the base bench still passes.
+The ECO flow (``Makefile.eco``) derived ECO 1 against P19's synthesized netlist as 206 cells and no flop (the
+selection is held in the existing ``singular_q`` register, so ECO 1 needs no new flop), placed and routed it on
+P19's routed database: 214 instances added and none moved (0.251% of 85,131), sign-off's equivalence (6 of 6) and
+frozen checks pass, and the scan flush passes. The update path read 2.802 ns of slack on P19 before the patch and
+-1.79 ns after it (-4.54 ns from ``singular_q``, whose patch loads exceed 8): the patch cells keep their synthesis
+sizes and get no buffering, which the stage does not yet do. ECO 2 was derived as 34 cells and 2 flops on leaves
+of 5 and 6 sinks; its routing did not finish in this run, so its disturbance, sign-off and scan flush are not
+measured. The customer's closely-spaced-target concern is visible in the model: the quarter-bin Doppler clamp
+raises the worst residual Doppler error on the base accuracy targets from 0.022 to 0.23 bin.

@@ -1,5 +1,6 @@
 # clock tree figures that sign-off does not give: insertion delay and skew over the registers and over the SRAM
-# clock pins apart, the SRAM branch's lead, and the sink count of every clk_core leaf, with those near the
+# clock pins apart, the SRAM branch's lead, the register skew at slow, the fanout of every clock net, the clock-pin
+# slew at typical, the spread of the port registers and the sink count of every clk_core leaf, with those near the
 # revision registers held to 6 (DR-7); reads CHECK_ODB and CHECK_SDC at the one corner in CORNERS, writes CHECK_OUT
 # (JSON) and fails on a miss
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -11,6 +12,13 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
 set lead_range {0.6 1.0}
+# register skew budget at slow: sign-off holds port registers within 0.30 ns of the mean; a spread of 0.35 ns
+# about the mean keeps every register within 0.175 ns of it, which leaves 0.125 ns for the change from placement
+# estimates to extracted wires
+set skew_limit_ns 0.35
+set fanout_limit 8
+set slew_limit_ns 0.150
+set port_window_ns 0.300
 set leaf_limit 8
 set eco_leaf_limit 6
 set eco_reach_um 100.0
@@ -85,6 +93,141 @@ puts [format "%s: SRAM clock pins %d, insertion %.3f ns (%.3f to %.3f), skew %.3
 if {$corner eq "slow" && ($lead < [lindex $lead_range 0] || $lead > [lindex $lead_range 1])} {
   lappend failures [format "SRAM lead %.3f ns at slow is outside %.1f to %.1f ns" $lead {*}$lead_range]
 }
+if {$corner eq "slow" && $register_max - $register_min > $skew_limit_ns} {
+  lappend failures [format "register skew %.3f ns at slow is over %.2f ns" [expr {$register_max - $register_min}] \
+    $skew_limit_ns]
+}
+
+# clock-pin slew over registers, SRAMs and clock gates
+set slew_max 0.0
+set slew_pin ""
+set slew_over 0
+set gate_pins {}
+foreach inst [$block getInsts] {
+  if {[string match *lgcp* [[$inst getMaster] getName]]} {
+    lappend gate_pins [get_pins "[$inst getName]/CLK"]
+  }
+}
+foreach pin [concat $register_pins $macro_pins $gate_pins] {
+  set slew [get_property $pin slew_max_rise]
+  if {$slew eq "" || $slew eq "INF"} {
+    continue
+  }
+  if {$slew > $slew_limit_ns} {
+    incr slew_over
+  }
+  if {$slew > $slew_max} {
+    set slew_max $slew
+    set slew_pin [get_full_name $pin]
+  }
+}
+dict set figures ${corner}_clock_slew_ps [format %.0f [expr {1000 * $slew_max}]]
+dict set figures ${corner}_clock_slew_over [expr {$corner eq "typ" ? $slew_over : 0}]
+puts [format "%s: clock-pin slew at most %.0f ps (%s), %d pins over %.0f ps" $corner [expr {1000 * $slew_max}] \
+  $slew_pin $slew_over [expr {1000 * $slew_limit_ns}]]
+if {$corner eq "typ" && $slew_over} {
+  lappend failures [format "%d clock pins over %.0f ps at typical, worst %.0f ps at %s" $slew_over \
+    [expr {1000 * $slew_limit_ns}] [expr {1000 * $slew_max}] $slew_pin]
+}
+
+# port registers: the first registers behind the timed data inputs and ahead of the timed outputs, traced
+# through logic in the database
+proc is_register {inst} {
+  return [regexp {^sg13g2_s?df} [[$inst getMaster] getName]]
+}
+proc trace_port {net forward} {
+  set found {}
+  set pending [list $net]
+  set seen [dict create]
+  while {[llength $pending] && [dict size $seen] < 20000} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] == $forward} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      if {[is_register $inst]} {
+        lappend found [$inst getName]
+        continue
+      }
+      foreach other [$inst getITerms] {
+        if {[$other isOutputSignal] == $forward && [[$other getMTerm] getSigType] ni {POWER GROUND}} {
+          lappend pending [$other getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+set port_pins {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^(snap_valid|snap_last|snap_data|snap_desc|res_ready|snap_ready|res_valid|res_data)} [$bterm getName]]} {
+    continue
+  }
+  foreach name [trace_port [$bterm getNet] [expr {[$bterm getIoType] eq "INPUT"}]] {
+    lappend port_pins [get_pins "$name/CLK"]
+  }
+}
+set port_pins [lsort -unique [lmap pin $port_pins {expr {$pin eq "" ? [continue] : $pin}}]]
+if {[llength $port_pins] < 10} {
+  lappend failures "only [llength $port_pins] port registers found"
+} else {
+  set port_worst 0.0
+  foreach pin $port_pins {
+    set port_worst [expr {max($port_worst, abs([get_property $pin arrival_max_rise] - $register_mean))}]
+  }
+  dict set figures ${corner}_port_registers [llength $port_pins]
+  dict set figures ${corner}_port_offset_ns [format %.3f $port_worst]
+  puts [format "%s: port registers %d, at most %.3f ns from the mean" $corner [llength $port_pins] $port_worst]
+  if {$port_worst > $port_window_ns} {
+    lappend failures [format "a port register %.3f ns from the mean at %s, over %.2f ns" $port_worst $corner \
+      $port_window_ns]
+  }
+}
+
+# fanout of every clock net, from each clock port down through buffers, inverters, gates and the test mux
+set fanout_widest 0
+set pending {}
+foreach port {clk_core clk_csr} {
+  lappend pending [[$block findBTerm $port] getNet]
+}
+set seen [dict create]
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  if {[dict exists $seen [$net getName]]} {
+    continue
+  }
+  dict set seen [$net getName] 1
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+  set fanout_widest [expr {max($fanout_widest, [llength $loads])}]
+  if {[llength $loads] > $fanout_limit} {
+    lappend failures "clock net [$net getName] drives [llength $loads] pins"
+  }
+  foreach iterm $loads {
+    set master [[$iterm getInst] getMaster]
+    if {![regexp {^sg13g2_(buf|inv|dlygate|s?lgcp|mux2)_} [$master getName]]} {
+      continue
+    }
+    if {[regexp {^sg13g2_mux} [$master getName]] && [[$iterm getMTerm] getName] eq "S"} {
+      continue
+    }
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend pending [$output getNet]
+      }
+    }
+  }
+}
+dict set figures clock_nets [dict size $seen]
+dict set figures widest_clock_fanout $fanout_widest
+puts "clock nets [dict size $seen], widest fanout $fanout_widest"
 
 # leaves: clock nets driven by a buffer whose loads are all clock pins of registers or gates
 set eco_points {}

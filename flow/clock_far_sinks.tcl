@@ -1,0 +1,53 @@
+# after the tree: registers more than 250 um from the buffer that clocks them (this stage's trees: 195 ps of
+# clock slew at typical on u_newton/exponent_load_q, 0.10 ns of wire from its leaf) get a buffer at the centre
+# of such registers on that net; reads and writes the clock tree database
+set block [ord::get_db_block]
+set db [ord::get_db]
+set far [expr {250 * [$block getDbUnitsPerMicron]}]
+set added 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set distant {}
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver || ![regexp {^sg13g2_s?df} [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $far} {
+      lappend distant $iterm
+    }
+  }
+  if {![llength $distant]} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] clock_far_$added]
+  set output [odb::dbNet_create $block clock_far_${added}_clk]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $distant {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    $iterm disconnect
+    $iterm connect $output
+  }
+  $buffer setLocation [expr {$sum_x / [llength $distant]}] [expr {$sum_y / [llength $distant]}]
+  $buffer setPlacementStatus PLACED
+  incr added
+}
+utl::info FLW 977 "clock_far_sinks: $added buffers for registers over 250 um from their clock buffer"
