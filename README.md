@@ -13,13 +13,17 @@ The picture shows run P19 after detailed routing (the flow's final routing view,
 closed north-east notch with table A under FFT bank 1, table B in the south-east corner. The white crosses at
 banks 1, 3 and 5 mark the router's remaining Metal5 shorts.
 
-**State: not signed off.** RTL is frozen. The first whole sign-off run on a detail-routed database,
-`signoff run signoff/senna_doa.toml -j 8 --record` on run P18 at commit `817f949`, ended in **SIGNOFF FAIL**.
-Failing classes: routing and LVS (6 Metal5 shorts of seven nets at three SRAM pin edges), slack (setup -1.04 ns,
-recovery -0.87 ns, hold -0.21 ns), electrical (slew, capacitance and fanout), clocks (clock-pin slew on 3
-registers). Every other check passed, among them DRC (590 rules, 0 markers), antennas, static drop, power,
-constraints, equivalence and the gate-level benches. A repair stage on the routed database
-(`flow/route_repair.tcl`) has since been run twice (P19, P20) without removing the shorts; it is not yet signed off.
+**State: not signed off.** The last whole sign-off run on a detail-routed database,
+`signoff run signoff/senna_doa.toml -j 8 --record` on run P18 at commit `817f949`, ended in **SIGNOFF FAIL**
+(routing and LVS: 6 Metal5 shorts; slack: setup -1.04 ns, recovery -0.87 ns, hold -0.21 ns; electrical; clock slew).
+The closure runs that followed (P21, P22; Runs, records R10 to R12) changed the reset distribution (a release
+register for each unit), the memory grids (straps 12 um clear of the pin edges), the flow's parasitics (sign-off's
+cut resistances and capacitance scaling), the drivers at the memory pins, repair at global route and the store
+channel width (110 um). They reach global routing, which now stops on any overflow: 4 units remain in P22 at the
+east end of store channel 2, so no database since P18 has been detail-routed or signed off. The figures below are
+P18's unless a row names another run. The revision with both ECOs has its patches, bench and flow (`Makefile.eco`);
+ECO 1 was placed and routed on P19 (equivalence and frozen checks pass, update path -1.79 ns), ECO 2 is not yet
+routed, and neither revision is signed off, so there is no release 1.0 yet.
 
 ## Targets and results
 
@@ -37,9 +41,10 @@ RTL of commit `39af4ea` (frozen). Sign-off figures are from the whole run on P18
 | cells at synthesis | about 31,000 (`ROT_LANES` 1 or 2) | 66,794 logic cells with `ROT_LANES` = 1 (71,139 with ties and buffers) | P18 sign-off |
 | utilization over the L | 45% at the start | 44.70% (scan-mapped cells plus macros over the L core) | P12, `scripts/check_utilization.py` |
 | outline | L, notch 40% x 45% | frozen: die 2,390 x 2,390 um, notch x 1,434 to 2,390 um, y 1,314.5 to 2,390 um | synthesis of P4 |
-| store channels | at least 26 um of rows (DR-5) | 75.6 to 79.4 um in 100 um channels | P12, `scripts/check_channels.py` |
+| store channels | at least 26 um of rows (DR-5) | 86.9 um in 110 um channels | P22, `scripts/check_channels.py` |
+| global routing | no overflow | 4 (store channel 2's east end) | P22 |
 | scan | 8 chains within 1%, flushed | 8 chains of 898 or 899 flops; all flush in simulation of the routed netlist | P19, `make scan-flush` |
-| clock tree | leaves of 8, 6 near the revision registers, SRAM pins about 0.8 ns early | widest leaf 8, 6 near the revision registers; registers 3.07 ns, skew 0.70 ns at slow; SRAM lead 0.54 ns, outside the check's 0.6 to 1.0 ns | P19, `make clock-check` |
+| clock tree | leaves of 8, 6 near the revision registers, SRAM pins 0.6 to 1.0 ns early, register skew 0.35 ns at slow | widest leaf 8, 6 near the revision registers; insertion 2.89 ns, skew 0.772 ns; SRAM lead 0.686 ns (designed tree, not yet in the flow: skew 0.393 ns, record R11) | P21 tree, `make clock-check` |
 | core clock | 7.30 ns at slow, hold at fast | setup -1.04 ns (235 endpoints), recovery -0.87 ns, hold -0.21 ns; fast setup +2.05 ns | P18 sign-off |
 | port skew | sign-off bars | 0.25 ns (clk_core), 0.19 ns (clk_csr) at slow | P18 sign-off |
 | routing | Metal1 to Metal5, no violation | 6 Metal5 shorts; 4.70 m of wire, nothing above Metal5; antennas 0 | P18 sign-off |
@@ -118,14 +123,17 @@ Closed:
 
 Open:
 
-* The Metal5 shorts at the pin edges of banks 1, 3 and 5: seven nets come down to their pins across the macro
-  grid's first strap, 4 um inside the edge. Rerouting them on the routed database did not help (P19, P20); moving
-  the strap further from the pin edge in `flow/pdn.tcl` is the fix left to try, and it reruns every stage.
-* Timing on extracted parasitics (P18): setup -1.04 ns, recovery -0.87 ns, hold -0.21 ns. The committed repair stage
-  (P19's with placement estimates for changed nets) has not yet run end to end.
-* Electrical and clock-slew misses of P18 (`signoff/pending`).
-* The SRAM lead of the clock tree (0.54 ns against about 0.8 ns): banks 2 and 3 stay on a late branch.
-* The hand-off views (`make handoff`), which wait for a signed-off routed database.
+* Global routing: 4 units of overflow at the east end of store channel 2 (P22), so detailed routing of the closure
+  changes has not started; the shorts, slack, electrical and clock-slew misses of P18 stand in `signoff/pending`.
+* Clock tree: register skew 0.772 ns at slow against 0.35 ns (P21); the designed tree of record R11 reads 0.393 ns
+  and is committed but not yet referenced by `flow/closure.mk`.
+* The flow-to-sign-off slack comparison (`make -f Makefile.flow final-timing`) waits for a routed database.
+* ECOs: ECO 1 needs sizing and buffering of its patch cells (update path -1.79 ns on P19); ECO 2 is derived and
+  placed but not routed; neither revision's sign-off has run. ECO 1 holds its selection in the existing
+  `singular_q` register and so adds no flop, against the requirements' estimate of one. The quarter-bin Doppler
+  clamp raises the model's worst residual Doppler error on the base accuracy targets from 0.022 to 0.23 bin.
+* Hand-off views (`make handoff`) are built only from P19's database, which is not signed off; the ECO revision's
+  views wait for its routed database. Release 1.0 waits for both revisions.
 * The plan's cell figure (above).
 * Mutant survivors that leave every port trace unchanged are listed with their reasoning in the run records (Runs,
   record R3).
@@ -153,7 +161,7 @@ Open:
 
 The project needs the `signoff` command (installed sign-off), OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD,
 Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout's Python module (`$PYTHON_EXE`), Python 3 with NumPy,
-and the ihp-sg13g2 kit in `$PDK_ROOT`.
+the ihp-sg13g2 kit in `$PDK_ROOT`, and the `z3` solver for the ECO patch derivation.
 
 | command | what it does |
 |---|---|
