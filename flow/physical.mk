@@ -9,6 +9,7 @@ export MACRO_PLACE_HALO = 10 10
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/rows.tcl
 export PRE_PDN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/channel_rail_vias.tcl
 
 # placement
 export PLACE_DENSITY = 0.60
