@@ -181,9 +181,14 @@ Metal5 tracks along the pin row stay free for the wires that reach the pins over
 where such wires crossed a strap 4 um inside the pin edge). Metal5 straps over the standard cells cover the other net's via stacks, and the grid generator then
 stops (PDN-0179), so the plan's Metal5 straps are kept to the macros. The drop target is 3% of the supply per rail.
 
+In the store channels the rails are fed at every second TopMetal1 strap of each net, 151.2 um apart, and not at the
+strap nearest the mouth. Every channel wire runs east-west to the mouth on Metal3 and Metal5, and a via stack takes
+those layers' tracks for the strap's width: global routing of run P22 overflowed by 4 units under the VDD strap at
+x 758 um, and run P23, with the stacks thinned, had none.
+
 For 200 mW (150 mA a rail, up to 0.4 A/mm2 where cells are packed to 65%), a Metal1 rail of 0.307 ohm/um between
 TopMetal1 straps 75.6 um apart drops 0.66 mV, a 57 um dead end at the core edge 1.5 mV and the via stack 2.7 mV,
-about a seventh of the 36 mV budget. The flow's check at placement (run P3) reads 0.51% on VDD with a uniform
+about a seventh of the 36 mV budget. A store channel rail fed every 151.2 um drops four times the rail share, 2.6 mV at that density. The flow's check at placement (run P3) reads 0.51% on VDD with a uniform
 activity of 0.2. With activity propagated from the inputs it read 403 mW and a 10.4% hot spot at the FFT butterfly
 by the east core edge. The workload's activity at sign-off decides which estimate holds. It needs extracted parasitics, so it waits
 for detailed routing. On the placed database of run P10 the flow's check reads 184 mW and 0.56% on VSS at the fast

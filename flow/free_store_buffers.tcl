@@ -7,9 +7,69 @@ foreach inst [[ord::get_db_block] getInsts] {
     $inst setDoNotTouch 0
   }
 }
+
+# rebuffer chains
+# Setup repair strings sg13g2_buf_1 rebuffer cells one after another on the divider's remainder paths: run P23's
+# tree stage left chains of 22 to 54 of them (5.4 ns on u_divider_a/remainder_q[3]), and repair at global route
+# then stopped at -1.455 ns, since buffer removal is skipped. After each repair, every run of three or more
+# single-load rebuffer cells is removed, and setup is repaired again without new buffers.
+# the rebuffer cell that is the only load of a rebuffer cell's output, if any
+proc next_rebuffer {inst} {
+  set loads {}
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1} {
+    return ""
+  }
+  set load [lindex $loads 0]
+  if {[[$load getMTerm] getName] ne "A" || ![string match *rebuffer* [[$load getInst] getName]]} {
+    return ""
+  }
+  return [$load getInst]
+}
+
+proc rebuffer_chains {} {
+  set chained {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match *rebuffer* [$inst getName]]} {
+      continue
+    }
+    set head 1
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+      set driver [$iterm getInst]
+      if {[$iterm isOutputSignal] && [string match *rebuffer* [$driver getName]] && [next_rebuffer $driver] eq $inst} {
+        set head 0
+      }
+    }
+    if {!$head} {
+      continue
+    }
+    set chain [list $inst]
+    set current $inst
+    while {[set current [next_rebuffer $current]] ne ""} {
+      lappend chain $current
+    }
+    if {[llength $chain] >= 3} {
+      lappend chained {*}[lmap member $chain {$member getName}]
+    }
+  }
+  return $chained
+}
+
 if {[info commands repair_timing_all_moves] eq ""} {
   rename repair_timing repair_timing_all_moves
   proc repair_timing {args} {
     repair_timing_all_moves -skip_buffer_removal {*}$args
+    set chained [rebuffer_chains]
+    if {[llength $chained] == 0} {
+      return
+    }
+    utl::info FLW 985 "rebuffer chains: [llength $chained] cells removed"
+    # the timer's names of hierarchical instances differ from the database's
+    remove_buffers {*}[lmap name $chained {sta::find_instance $name}]
+    repair_timing_all_moves -skip_buffer_removal -skip_buffering {*}$args
   }
 }
