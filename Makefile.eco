@@ -19,6 +19,7 @@ ECO_LIBERTY := $(KIT_LIBERTY)
 ECO_SIGNOFF ?= signoff/senna_doa_eco.toml
 ECO_SIGNOFF_OUT ?= build/signoff/senna_doa_eco
 ECO_STAGE_TCL := $(FLOW_ROOT)/eco/eco_stage.tcl
+ECO_STAGE_FILES := $(ECO_STAGE_TCL) $(FLOW_ROOT)/eco/eco_size.tcl
 
 .PHONY: eco-sources-1 eco-synth eco-patch eco-route eco-disturbance eco-disturbance-bad eco-signoff eco-slack
 
@@ -72,10 +73,10 @@ endef
 
 eco-route: $(ECO_RESULTS_2)/6_final.gds
 
-$(ECO_RESULTS_1)/6_final.odb $(ECO_RESULTS_1)/6_final.v &: $(ECO_WORK)/eco1.json $(ECO_BASE)/6_final.odb $(ECO_STAGE_TCL)
+$(ECO_RESULTS_1)/6_final.odb $(ECO_RESULTS_1)/6_final.v &: $(ECO_WORK)/eco1.json $(ECO_BASE)/6_final.odb $(ECO_STAGE_FILES)
 	$(call ECO_ROUTE,$(ECO_VARIANT_1),$(ECO_RESULTS_1),$(ECO_BASE),$(ECO_WORK)/eco1.json)
 
-$(ECO_RESULTS_2)/6_final.odb: $(ECO_WORK)/eco2.json $(ECO_RESULTS_1)/6_final.odb $(ECO_STAGE_TCL)
+$(ECO_RESULTS_2)/6_final.odb: $(ECO_WORK)/eco2.json $(ECO_RESULTS_1)/6_final.odb $(ECO_STAGE_FILES)
 	$(call ECO_ROUTE,$(ECO_VARIANT_2),$(ECO_RESULTS_2),$(ECO_RESULTS_1),$(ECO_WORK)/eco2.json)
 
 $(ECO_RESULTS_2)/6_final.gds: $(ECO_RESULTS_2)/6_final.odb
@@ -107,13 +108,18 @@ eco-disturbance-bad:
 	  echo "eco-disturbance-bad: the moved copy was not rejected (exit $$status)"; exit 1; fi
 	@echo "eco-disturbance-bad: the moved copy failed the check"
 
-# setup slack of the update path at slow, on the base's extracted parasitics
-eco-slack:
+# setup slack of the update path at slow, on the extracted parasitics of the base and of each revision
+# $(1) name, $(2) results
+ECO_SLACK = SLACK_ODB=$(2)/6_final.odb SLACK_SPEF=$(2)/6_final.spef SLACK_SDC=$(FLOW_ROOT)/constraints/func.sdc \
+  SLACK_OUT=$(ECO_WORK)/update_path_slack_$(1).txt \
+  $(ECO_ORFS) FLOW_VARIANT=$(ECO_VARIANT_2) CORNERS=slow run RUN_SCRIPT=$(FLOW_ROOT)/eco/update_path_slack.tcl \
+  RUN_LOG_NAME_STEM=update_path_slack_$(1)
+
+eco-slack: $(ECO_RESULTS_1)/6_final.odb $(ECO_RESULTS_2)/6_final.odb
 	mkdir -p $(ECO_WORK)
-	SLACK_ODB=$(ECO_BASE)/6_final.odb SLACK_SPEF=$(ECO_BASE)/6_final.spef SLACK_SDC=$(FLOW_ROOT)/constraints/func.sdc \
-	  SLACK_OUT=$(ECO_WORK)/update_path_slack.txt \
-	  $(ECO_ORFS) FLOW_VARIANT=$(ECO_VARIANT_2) CORNERS=slow run RUN_SCRIPT=$(FLOW_ROOT)/eco/update_path_slack.tcl \
-	  RUN_LOG_NAME_STEM=update_path_slack
+	$(call ECO_SLACK,base,$(ECO_BASE))
+	$(call ECO_SLACK,eco1,$(ECO_RESULTS_1))
+	$(call ECO_SLACK,eco,$(ECO_RESULTS_2))
 
 eco-signoff: $(ECO_RESULTS_2)/6_final.gds
 	signoff run $(ECO_SIGNOFF) --out $(ECO_SIGNOFF_OUT)

@@ -1,5 +1,6 @@
-# applies a derived functional patch to a routed database and routes it incrementally; reads RESULTS_DIR/5_0_eco_start.odb
-# (with its .sdc), ECO_PATCH and ECO_SCAN_CHAINS, writes RESULTS_DIR/5_route.odb, ECO_SCAN_CHAINS_OUT and ECO_CELLS
+# applies a derived functional patch to a routed database, sizes and buffers it (eco/eco_size.tcl) and routes it
+# incrementally; reads RESULTS_DIR/5_0_eco_start.odb (with its .sdc), ECO_PATCH and ECO_SCAN_CHAINS, writes
+# RESULTS_DIR/5_route.odb, ECO_SCAN_CHAINS_OUT and ECO_CELLS
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_0_eco_start.odb 5_0_eco_start.sdc
 source $::env(PRE_GLOBAL_ROUTE_TCL)
@@ -383,18 +384,25 @@ foreach item [dict get $patch registers] {
 }
 
 # Only the new cells move: every other cell is locked while they are legalized.
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
+proc legalize_new_cells {} {
+  global before
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+      $inst setPlacementStatus [lindex [dict get $before $name] 2]
+    }
   }
 }
-detailed_placement
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]} {
-    $inst setPlacementStatus [lindex [dict get $before $name] 2]
-  }
-}
+
+source [file join [file dirname [info script]] eco_size.tcl]
+legalize_new_cells
 set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]

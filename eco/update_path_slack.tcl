@@ -1,13 +1,18 @@
 # setup slack of the refiner's update path, from the step registers and from every register to the estimate
-# registers, at the one corner in CORNERS with extracted parasitics; reads SLACK_ODB, SLACK_SPEF and SLACK_SDC,
-# writes SLACK_OUT
+# registers, at the one corner in CORNERS; reads SLACK_ODB, SLACK_SPEF (placement estimates when it is empty) and
+# SLACK_SDC, writes SLACK_OUT
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(SLACK_ODB)
 set ::clock_tree_built 1
 read_sdc $::env(SLACK_SDC)
-read_spef $::env(SLACK_SPEF)
 set_propagated_clock [all_clocks]
+if {[env_var_exists_and_non_empty SLACK_SPEF]} {
+  read_spef $::env(SLACK_SPEF)
+} else {
+  source $::env(LAYER_PARASITICS_FILE)
+  estimate_parasitics -placement
+}
 
 proc pins_of {pattern pin} {
   set pins {}
