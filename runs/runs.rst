@@ -258,6 +258,17 @@ unless a row says otherwise. Cells are those of synthesis, buffers and ties asid
      - not run
      - same
      - 2,390
+   * - P23
+     - P22 on a new machine, flow of ``0cb3059`` and ``44d44c2``: store channel rails fed at every second strap,
+       rebuffer chains removed after each repair (record R13)
+     - global route with 0 overflow; detailed routing (record R13)
+     - 0.000 after the tree and its repair (placement estimates); -0.68 at global route after its repair
+     - -47.9 at global route
+     - 0.030 after the tree; -0.64 at global route (SRAM address pins at fast, behind a 0.85 ns clock slew)
+     - global route 0
+     - see record R13
+     - 69,259 logic (87,817 placed cells in all at global route)
+     - 2,390
 
 The flow's own record, which uses the flow SDC (``scan_en`` and ``test_mode`` free), read -2.55 ns for P1. That figure
 includes reset recovery and ``scan_en`` paths that functional mode holds constant (record R2).
@@ -762,3 +773,50 @@ sizes and get no buffering, which the stage does not yet do. ECO 2 was derived a
 of 5 and 6 sinks; its routing did not finish in this run, so its disturbance, sign-off and scan flush are not
 measured. The customer's closely-spaced-target concern is visible in the model: the quarter-bin Doppler clamp
 raises the worst residual Doppler error on the base accuracy targets from 0.022 to 0.23 bin.
+
+R13: closure run P23, stock tree, to detailed routing
+------------------------------------------------------
+
+P23 starts from synthesis on a new machine with the flow of ``0cb3059`` and ``44d44c2`` (RTL of ``3059edd``, 8
+threads). Two causes were found and fixed on the way to detailed routing.
+
+Global routing overflow. P22's 4 units lay at x 756 to 763 um in store channel 2. The floorplan database shows a
+VDD TopMetal1 strap centred at x 758.28 um, and under it a via stack from each Metal1 rail to the strap (14 in the
+channel, each 3 um wide on Metal2 to Metal5). Every wire of a channel runs east-west to the mouth, so the channel's
+demand is highest at its east end, and the stacks there take Metal3 and Metal5 tracks:
+
+.. code-block:: text
+
+   via5_6_3000_440_1_3_840_840 x=756.78-759.78 : 14     (VDD, store channel 2)
+   via4_5_3000_440_1_7_410_410 x=756.905-759.655 : 14
+
+``flow/channel_rail_vias.tcl`` (POST_PDN_TCL) keeps every second stack of each net in the store channels, counted
+from the mouth, with their landing pads; the first attempt left the Metal5 pads, and the project's grid check
+failed on them (``PSM-0069 Check connectivity failed on VDD``, 280 unconnected Metal5 shapes), which the pads'
+removal mended. The floorplan checks pass (drop 0.59% on VSS at placement) and global routing ends with 0 overflow.
+
+Rebuffer chains. After the tree stage's repair the placement estimates read 0.001 ns, but global routing's repair
+started at -1.89 ns and stalled at -1.455 ns on ``u_newton/u_divider_a/remainder_q[3]``. The path carried 54
+``sg13g2_buf_1`` rebuffer cells in series (5.4 ns); the tree stage had left 11 such chains, 298 cells, nine of
+them in the two dividers. Every repair of the stage skips buffer removal (``flow/free_store_buffers.tcl``), so
+nothing took them out. The wrapper now removes every run of three or more single-load rebuffer cells after each
+repair and repairs setup again without buffering: the tree stage ends at 0.000 ns setup with no hold miss.
+
+Global routing then read:
+
+.. code-block:: text
+
+   Total          3167740        639142           20.18%             0 /  0 /  0
+   [INFO RSZ-0094] Found 487 endpoints with setup violations.      (WNS -0.994 ns at the start of repair)
+   final |      33 |      64 |      526 |      0 |   119 |    +0.0% |   -0.636 |      -98.3 |      -40.4 |    111 | u_newton/u_divider_a/remainder_q\[22\]
+   worst slack max -0.68   (5_global_route.rpt)
+   -0.64   slack (VIOLATED)   hold at fast, u_store/gen_bank[3].u_bank/u_macro/A_ADDR[3]
+
+The repair took 37 minutes. The remaining setup miss is the divider's remainder update: three 38-bit subtracts and
+the digit selection, about 30 alternating ``nand2``/``nand3_1`` stages in a ripple structure. Without wires the
+synthesized path takes 4.64 ns at slow; with placement's loads and wires it takes 6.2 to 7 ns. ABC maps with the
+area script (``ABC_AREA = 1``), which has no delay target: synthesis with ``ABC_CLOCK_PERIOD_IN_PS`` at 5,800
+instead of 7,300 gave the same netlist. ``nand3`` exists only in size 1 in the kit, so repair cannot size the chain.
+The hold miss is the SRAM clock pin's: ``delaybuf_23`` drives bank 3's ``A_CLK`` on 0.29 pF with
+0.85 ns slew at fast, and the SRAM's hold time follows that slew (0.97 ns). The designed tree of record R11 puts the
+SRAM clock pins on ``sg13g2_buf_16`` taps of their own, which the run P24 uses.
