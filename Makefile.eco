@@ -21,7 +21,7 @@ ECO_SIGNOFF_OUT ?= build/signoff/senna_doa_eco
 ECO_STAGE_TCL := $(FLOW_ROOT)/eco/eco_stage.tcl
 ECO_STAGE_FILES := $(ECO_STAGE_TCL) $(FLOW_ROOT)/eco/eco_size.tcl
 
-.PHONY: eco-sources-1 eco-synth eco-patch eco-route eco-disturbance eco-disturbance-bad eco-signoff eco-slack
+.PHONY: eco-sources-1 eco-synth eco-patch eco-route eco-disturbance eco-disturbance-bad eco-prove eco-signoff eco-slack
 
 # ECO 1 alone: the step limit patch on a copy of the RTL, as eco/sources.mk applies it
 eco-sources-1: $(ECO_SOURCE_1)/rtl/sd_newton.sv
@@ -120,6 +120,18 @@ eco-slack: $(ECO_RESULTS_1)/6_final.odb $(ECO_RESULTS_2)/6_final.odb
 	$(call ECO_SLACK,base,$(ECO_BASE))
 	$(call ECO_SLACK,eco1,$(ECO_RESULTS_1))
 	$(call ECO_SLACK,eco,$(ECO_RESULTS_2))
+
+# each revision's final netlist against its synthesized netlist, register by register: no compared point may
+# change (register copies that the stage adds are taken as their originals)
+# $(1) name, $(2) results
+ECO_PROVE = $(FLOW_PYTHON) eco/derive_patch.py --reference $(2)/6_final.v --revised $(2)/1_2_yosys.v \
+  --liberty $(ECO_LIBERTY) --prefix $(1)_check --patch $(ECO_WORK)/$(1)_check.json --summary $(ECO_WORK)/$(1)_check.txt \
+  && grep -q '^derive_patch: 0 compared points changed' $(ECO_WORK)/$(1)_check.txt
+
+eco-prove: $(ECO_RESULTS_1)/6_final.odb $(ECO_RESULTS_2)/6_final.odb
+	mkdir -p $(ECO_WORK)
+	$(call ECO_PROVE,eco1,$(ECO_RESULTS_1))
+	$(call ECO_PROVE,eco2,$(ECO_RESULTS_2))
 
 eco-signoff: $(ECO_RESULTS_2)/6_final.gds
 	signoff run $(ECO_SIGNOFF) --out $(ECO_SIGNOFF_OUT)

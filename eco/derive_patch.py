@@ -23,6 +23,7 @@ SCAN_PINS = {"SCD", "SCE"}
 BUFFER = re.compile(r"^sg13g2_(buf|dlygate\w*|dlyb\w*)_\d+$")
 SYMMETRIC = re.compile(r"^sg13g2_(n?and|n?or|xn?or)\d$")
 YOSYS_SUFFIX = re.compile(r"\$_\w+_$")
+REGISTER_CLASS = re.compile(r"^sg13g2_s?(dfrbpq?)_\d+$")
 # drivers that are no cell: a port, or a module boundary that both netlists keep
 OUTSIDE = ("port", "boundary")
 
@@ -242,6 +243,38 @@ class Netlist:
         self.through = {}
         self.cut_boundaries(module, boundaries)
         self.order = self.topological()
+        self.copies = {}
+
+    def find_copies(self, known):
+        """Registers that the other netlist lacks (not in known) whose master class, next state, clock and reset
+        are the same bits (past buffers) as those of another register: such a copy, which layout adds to split a
+        register's loads, always holds the other's value, so its output is taken as the other's."""
+        first = {}
+        copies = {}
+        for name in sorted(self.cells, key=lambda name: (register_key(name) not in known, name)):
+            cell = self.cells[name]
+            kind = REGISTER_CLASS.match(cell["type"])
+            pins = cell["pins"]
+            if not kind or not all(isinstance(pins.get(pin), int) for pin in ("D", "CLK", "RESET_B", "Q")):
+                continue
+            key = (kind.group(1),) + tuple(self.unbuffered(pins[pin]) for pin in ("D", "CLK", "RESET_B"))
+            if key not in first:
+                first[key] = name
+                continue
+            if register_key(name) in known:
+                continue
+            original = first[key]
+            copies[name] = original
+            self.alias[pins["Q"]] = self.cells[original]["pins"]["Q"]
+        self.copies = copies
+
+    def source_key(self, key):
+        """The source key that a copy register's output shares with its original."""
+        if key.startswith("q:"):
+            for name, original in self.copies.items():
+                if key == f"q:{register_key(name)}:Q":
+                    return f"q:{register_key(original)}:Q"
+        return key
 
     def cut_boundaries(self, module, boundaries):
         """Each kept module port becomes a source for the cells on its far side and a sink for its near side, so
@@ -355,7 +388,7 @@ class Netlist:
 def signatures(netlist, patterns, mask):
     values = {}
     for key, bit in netlist.sources.items():
-        values[bit] = patterns.setdefault(key, random.getrandbits(SIGNATURE_BITS))
+        values[bit] = patterns.setdefault(netlist.source_key(key), random.getrandbits(SIGNATURE_BITS))
     for name in netlist.order:
         cell = netlist.cells[name]
         inputs = {}
@@ -424,6 +457,8 @@ def match_structure(reference, revised):
     for key, bit in revised.sources.items():
         if key in reference.sources:
             image[bit] = reference.canonical(reference.sources[key])
+        elif revised.source_key(key) in reference.sources:
+            image[bit] = reference.canonical(reference.sources[revised.source_key(key)])
     for name in revised.order:
         cell = revised.cells[name]
         if BUFFER.match(cell["type"]) or revised.is_tie(name):
@@ -467,7 +502,7 @@ class Prover:
             cut = stop(bit)
             source = netlist.driver.get(bit)
             if cut is not None or not source or source[0] in OUTSIDE or netlist.cells[source[0]]["blackbox"]:
-                variable = cut if cut is not None else f"{prefix}{bit}"
+                variable = cut if cut is not None else f"{prefix}{netlist.alias.get(bit, bit)}"
                 names[bit] = variable
                 free.add(variable)
                 stack.pop()
@@ -714,6 +749,7 @@ def main():
         kept = set(reference_boundaries) & set(revised_boundaries)
         reference = Netlist(reference_design, library, "reference", sorted(kept))
         revised = Netlist(revised_design, library, "revised", sorted(kept))
+        reference.find_copies({register_key(name) for name, cell in revised.cells.items() if cell["blackbox"]})
         mask = (1 << SIGNATURE_BITS) - 1
         patterns = {}
         reference_values = signatures(reference, patterns, mask)
@@ -750,7 +786,9 @@ def main():
             if patch.registers[name] is None:
                 raise DeriveError(f"register {name} was left half-built")
 
-    removed = sorted(key for key in reference.sinks if key.startswith("d:") and key not in revised.sinks)
+    copied = {register_key(name) for name in reference.copies}
+    removed = sorted(key for key in reference.sinks if key.startswith("d:") and key not in revised.sinks
+                     and key.split(":")[1] not in copied)
     unread = sorted({register_key(name) for name, cell in revised.cells.items() if cell["blackbox"]} -
                     {register_key(name) for name, cell in reference.cells.items() if cell["blackbox"]} -
                     {register_key(name) for name in patch.registers})
@@ -768,6 +806,8 @@ def main():
         f"in {prover.calls} z3 calls, {patch.unproved} signature candidates not proved",
         f"derive_patch: {len(changed)} compared points changed, {proved_sinks} proved equal beyond structure",
     ]
+    summary += [f"  copy {name} of {original} (same next state, clock and reset)"
+                for name, original in sorted(reference.copies.items())]
     summary += [f"  changed {key} ({why})" for key, why in changed]
     summary += [f"  removed {key}" for key in removed]
     summary += [f"  left out, read by no changed point: {name}" for name in unread]

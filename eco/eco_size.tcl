@@ -125,6 +125,67 @@ foreach net $touched {
 puts "eco_size: $splits start nets give their far or surplus patch loads, and $start_loads start loads, to a buffer\
   of the patch"
 
+# A patch net past the fanout limit gets a balanced tree: its loads are halved along the wider side of their box
+# until each group fits the limit, and each group goes behind a buffer at its centre, driven by the net's driver
+# (a level more where the groups pass the limit). repair_design alone strung up to eight buffers in series on the
+# copied register's net (1.0 ns, ECO 1).
+set tree_buffer sg13g2_buf_4
+set tree_buffers 0
+proc load_groups {loads} {
+  if {[llength $loads] <= $::max_fanout} {
+    return [list $loads]
+  }
+  set points [lmap iterm $loads {list $iterm {*}[center_um [$iterm getInst]]}]
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lmap point [lsort -real -index $axis $points] {lindex $point 0}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [load_groups [lrange $sorted 0 [expr {$half - 1}]]] [load_groups [lrange $sorted $half end]]]
+}
+proc build_tree {net} {
+  global prefix tree_buffer tree_buffers new_cells
+  while {[load_count $net] > $::max_fanout} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    foreach group [load_groups $loads] {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach iterm $group {
+        lassign [center_um [$iterm getInst]] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set pins [lmap iterm $group {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+      insert_buffer -buffer_cell $tree_buffer -load_pins $pins \
+        -location [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]] \
+        -buffer_name ${prefix}_tree -net_name ${prefix}_tree_net
+      set group_net [[lindex $group 0] getNet]
+      foreach iterm [$group_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set buffer [$iterm getInst]
+        }
+      }
+      $buffer rename ${prefix}_tree$tree_buffers
+      $group_net rename ${prefix}_tree${tree_buffers}_net
+      lappend new_cells $buffer
+      add_patch_cell $buffer
+      incr tree_buffers
+    }
+  }
+}
+foreach net [dict keys $patch_nets] {
+  if {[$net getSigType] eq "SIGNAL" && ![clock_net $net] && [load_count $net] > $max_fanout} {
+    build_tree $net
+  }
+}
+puts "eco_size: $tree_buffers buffers in balanced trees of patch nets past $max_fanout loads"
+
 # Every cell and signal net of the start database is held, except the cells that a patch net drives: repair may
 # move their input pins to its buffers, and their sizes are checked after it.
 set held_cells {}
@@ -181,11 +242,15 @@ proc patch_slack {min_max} {
 # The flow's repair_timing (flow/free_store_buffers.tcl, sourced before global routing) also removes rebuffer
 # chains anywhere in the design and repairs again; the patch is repaired with the tool's own command, and only
 # where it misses setup or hold, so that repair leaves the start database's own violations alone.
+# Repair works on placement estimates and the patch's nets are routed after it, so the patch is repaired to
+# 0.2 ns of setup slack (ECO_SETUP_MARGIN) or the flow's margin, whichever is larger.
 set repair_command [expr {[info commands repair_timing_all_moves] ne "" ? "repair_timing_all_moves" : "repair_timing"}]
+set setup_margin [expr {max($::env(SETUP_SLACK_MARGIN),
+  [env_var_exists_and_non_empty ECO_SETUP_MARGIN] ? $::env(ECO_SETUP_MARGIN) : 0.2)}]
 proc repair_patch {} {
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
-  if {[patch_slack max] < $::env(SETUP_SLACK_MARGIN)} {
-    $::repair_command -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
+  if {[patch_slack max] < $::setup_margin} {
+    $::repair_command -setup -setup_margin $::setup_margin -repair_tns $::env(TNS_END_PERCENT) \
       -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
   }
 }
@@ -203,6 +268,13 @@ repair_patch
 if {[patch_slack min] < $::env(HOLD_SLACK_MARGIN)} {
   $repair_command -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_buffer_removal -verbose
 }
+
+# Repair places its new and resized cells where they fit best, not legally, so the patch is legalized and
+# repaired once more; what the stage's last legalization then moves is a few cells.
+legalize_new_cells
+estimate_parasitics -placement
+puts "eco_size: worst slack through the patch once legalized again: setup [patch_slack max] ns"
+repair_patch
 puts "eco_size: worst slack through the patch after repair: setup [patch_slack max] ns, hold [patch_slack min] ns"
 
 foreach inst $held_cells {

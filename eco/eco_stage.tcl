@@ -129,12 +129,19 @@ proc nearest_copy {root x y clock} {
     if {[load_count $net] >= $::max_fanout} {
       continue
     }
+    # a leaf clocks registers only: no buffer, inverter or clock gate hangs on it
     if {$clock} {
       set leaf 0
       foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" &&
-            ![regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {[$master isSequential] && ![regexp {gcp_} [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
           set leaf 1
+        } else {
+          set leaf 0
+          break
         }
       }
       if {!$leaf} {
@@ -326,6 +333,188 @@ foreach port [dict get $patch ports] {
 puts "eco_stage: [llength $new_cells] cells created, [llength $touched] nets touched"
 puts "eco_stage: [llength $::over_fanout] nets past $max_fanout loads: [lmap net $::over_fanout {$net getName}]"
 
+# the net at the top of a buffer chain
+proc tree_root {net} {
+  while 1 {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^sg13g2_buf_\d+$} [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set input [[$driver findITerm A] getNet]
+    if {$input eq "NULL"} {
+      return $net
+    }
+    set net $input
+  }
+}
+
+proc is_new {inst} {
+  return [expr {![dict exists $::before [$inst getName]]}]
+}
+
+# register copies
+# A start register whose patch loads reach the fanout limit gets a copy beside them: the same master, next state,
+# reset and clock root, so that it always holds the register's value. The copy takes the patch loads that lie
+# nearer to it than to the register; the register keeps its start loads.
+set copies {}
+foreach net [lrange $touched 0 end] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set register ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isSequential] && ![is_new [$iterm getInst]]} {
+      set register [$iterm getInst]
+    }
+  }
+  if {$register eq "" || [$register findITerm D] eq "NULL"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [is_new [$iterm getInst]]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] < $max_fanout} {
+    continue
+  }
+  lassign [center $register] register_x register_y
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $loads {
+    lassign [center [$iterm getInst]] px py
+    incr sum_x $px
+    incr sum_y $py
+  }
+  set x [expr {$sum_x / [llength $loads]}]
+  set y [expr {$sum_y / [llength $loads]}]
+  set moving {}
+  foreach iterm $loads {
+    lassign [center [$iterm getInst]] px py
+    if {abs($px - $x) + abs($py - $y) < abs($px - $register_x) + abs($py - $register_y)} {
+      lappend moving $iterm
+    }
+  }
+  if {[llength $moving] == 0} {
+    continue
+  }
+  set master [$register getMaster]
+  set copy [odb::dbInst_create $block $master "[regsub {\$.*$} [$register getName] {}]_${prefix}_copy"]
+  $copy setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $copy setPlacementStatus PLACED
+  lappend new_cells $copy
+  lappend copies $copy
+  connect_pin $copy D [[$register findITerm D] getNet]
+  connect_pin $copy RESET_B [nearest_copy [tree_root [[$register findITerm RESET_B] getNet]] $x $y 0]
+  connect_pin $copy CLK [nearest_copy [tree_root [[$register findITerm CLK] getNet]] $x $y 1]
+  set copy_net [odb::dbNet_create $block "[$copy getName]_q"]
+  connect_pin $copy Q $copy_net
+  foreach iterm $moving {
+    connect_pin [$iterm getInst] [[$iterm getMTerm] getName] $copy_net
+  }
+  puts "eco_stage: [$copy getName] copies [$register getName] and takes [llength $moving] of its\
+    [llength $loads] patch loads, [format %.1f [expr {(abs($x - $register_x) + abs($y - $register_y)) / double($dbu)}]] um away"
+}
+set new_registers [concat [lmap item [dict get $patch registers] {find_inst [dict get $item name]}] $copies]
+
+# slack-driven placement of the patch
+# Each patch cell moves to the mean of the pins that it connects to, each weighted by the criticality of its
+# connection (setup slack at the load pin, on placement estimates), so that the cells of the worst paths line up
+# along them instead of sitting at the mean of every pin.
+set_propagated_clock [all_clocks]
+proc criticality_weight {slack worst} {
+  set window 0.4
+  if {$slack > 1e6} {
+    return 1.0
+  }
+  set critical [expr {min(1.0, max(0.0, ($worst + $window - $slack) / $window))}]
+  return [expr {1.0 + 30.0 * $critical * $critical}]
+}
+proc pin_slack {iterm} {
+  return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slack_max]
+}
+proc place_by_slack {cells} {
+  estimate_parasitics -placement
+  set worst 1e30
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set worst [expr {min($worst, [pin_slack $iterm])}]
+      }
+    }
+  }
+  set movable [dict create]
+  foreach inst $cells {
+    dict set movable $inst [center $inst]
+  }
+  set edges [dict create]
+  foreach inst $cells {
+    set list {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      set pin [[$iterm getMTerm] getName]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $pin in {CLK SCD SCE}} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if {$other_inst eq $inst} {
+          continue
+        }
+        if {[$iterm isInputSignal] && [$other isOutputSignal]} {
+          lappend list $other_inst [criticality_weight [pin_slack $iterm] $worst]
+        } elseif {[$iterm isOutputSignal] && [$other isInputSignal]} {
+          lappend list $other_inst [criticality_weight [pin_slack $other] $worst]
+        }
+      }
+    }
+    dict set edges $inst $list
+  }
+  for {set round 0} {$round < 20} {incr round} {
+    foreach inst $cells {
+      set sum_x 0.0
+      set sum_y 0.0
+      set total 0.0
+      foreach {other weight} [dict get $edges $inst] {
+        lassign [expr {[dict exists $movable $other] ? [dict get $movable $other] : [center $other]}] px py
+        set sum_x [expr {$sum_x + $weight * $px}]
+        set sum_y [expr {$sum_y + $weight * $py}]
+        set total [expr {$total + $weight}]
+      }
+      if {$total > 0} {
+        dict set movable $inst [list [expr {round($sum_x / $total)}] [expr {round($sum_y / $total)}]]
+      }
+    }
+  }
+  set die [[ord::get_db_block] getCoreArea]
+  foreach inst $cells {
+    lassign [dict get $movable $inst] x y
+    set master [$inst getMaster]
+    set x [expr {min(max($x - [$master getWidth] / 2, [$die xMin]), [$die xMax] - [$master getWidth])}]
+    set y [expr {min(max($y - [$master getHeight] / 2, [$die yMin]), [$die yMax] - [$master getHeight])}]
+    $inst setLocation $x $y
+  }
+  return $worst
+}
+for {set round 0} {$round < 2} {incr round} {
+  puts "eco_stage: slack-driven placement round $round: worst slack through the patch [format %.3f [place_by_slack $new_cells]] ns"
+}
+
+# clock leaves: each new register takes the nearest leaf with room at its final place
+foreach inst $new_registers {
+  set iterm [$inst findITerm CLK]
+  set root [tree_root [$iterm getNet]]
+  $iterm disconnect
+  lassign [center $inst] x y
+  connect_pin $inst CLK [nearest_copy $root $x $y 1]
+}
+
 # scan: each new register follows the nearest register of a shortest chain, never as the chain's last
 set chains {}
 set chain_file [open $::env(ECO_SCAN_CHAINS)]
@@ -338,8 +527,7 @@ while {[gets $chain_file line] >= 0} {
 }
 close $chain_file
 set scan_enable [[$block findBTerm scan_en] getNet]
-foreach item [dict get $patch registers] {
-  set inst [find_inst [dict get $item name]]
+foreach inst $new_registers {
   lassign [center $inst] x y
   set shortest [tcl::mathfunc::min {*}[lmap chain $chains {llength $chain}]]
   set best ""
@@ -375,12 +563,22 @@ for {set index 0} {$index < [llength $chains]} {incr index} {
   }
 }
 close $chain_file
-puts "eco_stage: chain lengths [lmap chain $chains {llength $chain}]"
+set lengths [lmap chain $chains {llength $chain}]
+puts "eco_stage: chain lengths $lengths, spread\
+  [format %.2f [expr {100.0 * ([tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]) / [tcl::mathfunc::min {*}$lengths]}]]%"
 
-# clock leaves
-foreach item [dict get $patch registers] {
-  set net [[[find_inst [dict get $item name]] findITerm CLK] getNet]
-  puts "eco_stage: [dict get $item name] clocked by leaf [$net getName], now [load_count $net] sinks"
+foreach inst $new_registers {
+  set net [[$inst findITerm CLK] getNet]
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr sinks
+    }
+  }
+  puts "eco_stage: [$inst getName] clocked by leaf [$net getName], now $sinks sinks"
+  if {$sinks > $max_fanout} {
+    utl::error FLW 979 "leaf [$net getName] has $sinks sinks, over $max_fanout"
+  }
 }
 
 # Only the new cells move: every other cell is locked while they are legalized.
