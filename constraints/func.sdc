@@ -36,7 +36,7 @@ set_output_delay {*}$csr_outside -max 9.0 $csr_outputs
 set_output_delay {*}$csr_outside -min 0.0 $csr_outputs
 
 # reset and test pins, south edge
-set test_inputs [get_ports {rst_n scan_en test_mode scan_in[*]}]
+set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
 set_input_delay {*}$core_outside -max 3.65 $test_inputs
 set_input_delay {*}$core_outside -min 0.0 $test_inputs
 set_output_delay {*}$core_outside -max 3.65 [get_ports {scan_out[*]}]
@@ -45,6 +45,10 @@ set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[*]}]
 # reset
 # rst_n asserts asynchronously and each domain releases it through its own 2-flop synchronizer,
 # so its paths are bounded by one core period instead of being timed to an edge, and carry no hold check.
+# The bound leaves the clock latency aside at capture, so the pin's 3.65 ns is given without the mean clock
+# arrival: counted from it, each 0.1 ns of insertion took 0.1 ns from the bound (-0.42 ns at 3.03 ns of insertion).
+set_input_delay -clock clk_core -max 3.65 [get_ports rst_n]
+set_input_delay -clock clk_core -min 0.0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency 7.30 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 

@@ -86,14 +86,15 @@ for {set pair 0} {$pair < 4} {incr pair} {
     [[[lindex $banks [expr {2 * $pair + 1}]] getBBox] yMin]]
 }
 
-# free clock nets with room for one more load
+# free clock nets with room for one more load, driven by a strong buffer: a tap on a balancing pad's net
+# (sg13g2_buf_2) delayed every branch below it by up to 0.21 ns (experiment E11)
 set free_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [string match clock_sram_tap_* [$net getName]]} {
     continue
   }
   set driver [sram_driver $net]
-  if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+  if {$driver eq "" || ![regexp {^sg13g2_buf_(4|8|16)$} [[[$driver getInst] getMaster] getName]]} {
     continue
   }
   if {[llength [$net getITerms]] - 1 >= $fanout_limit || ![sram_free_net $net]} {
@@ -103,42 +104,49 @@ foreach net [$block getNets] {
 }
 utl::info FLW 965 "clock_sram_hang: [llength $free_nets] free clock nets with room for a tap"
 
-set reach [floorplan::to_dbu $::sram_reach_um]
 set taps [lmap inst [$block getInsts] {expr {[string match clock_sram_tap_* [$inst getName]] ? $inst : [continue]}}]
-foreach tap [lsort $taps] {
+foreach tap [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $taps] {
   lassign [$tap getLocation] tap_x tap_y
   set rows {}
   if {[regexp {channel_(\d)} [$tap getName] -> channel]} {
     set rows [lindex $channel_rows $channel]
   }
-  # candidates by the arrival at their pin nearest the tap
-  set candidates {}
-  foreach net $free_nets {
-    set best_distance ""
-    set best_iterm ""
-    foreach iterm [$net getITerms] {
-      lassign [$iterm getAvgXY] found x y
-      if {[llength $rows] && $x < $column_east && ($y < [lindex $rows 0] || $y > [lindex $rows 1])} {
+  # candidates by the arrival at their pin nearest the tap; a tap with none within 0.25 ns of the target looks
+  # twice as far (table B: every net within 400 um arrives 0.9 ns late, experiment E11)
+  foreach reach [list $::sram_reach_um [expr {2 * $::sram_reach_um}]] {
+    set reach [floorplan::to_dbu $reach]
+    set candidates {}
+    foreach net $free_nets {
+      set best_distance ""
+      set best_iterm ""
+      foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {[llength $rows] && $x < $column_east && ($y < [lindex $rows 0] || $y > [lindex $rows 1])} {
+          continue
+        }
+        set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+        if {$distance <= $reach && ($best_distance eq "" || $distance < $best_distance)} {
+          set best_distance $distance
+          set best_iterm $iterm
+        }
+      }
+      if {$best_iterm eq ""} {
         continue
       }
-      set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
-      if {$distance <= $reach && ($best_distance eq "" || $distance < $best_distance)} {
-        set best_distance $distance
-        set best_iterm $iterm
-      }
+      set estimate [expr {[get_property [sram_pin $best_iterm] arrival_max_rise] + 0.15}]
+      lappend candidates [list [expr {abs($estimate - $target)}] $net]
     }
-    if {$best_iterm eq ""} {
-      continue
+    set candidates [lsort -real -index 0 $candidates]
+    if {[llength $candidates] && [lindex $candidates 0 0] <= 0.25} {
+      break
     }
-    set estimate [expr {[get_property [sram_pin $best_iterm] arrival_max_rise] + 0.15}]
-    lappend candidates [list [expr {abs($estimate - $target)}] $net]
   }
   if {![llength $candidates]} {
     utl::error FLW 966 "clock_sram_hang: no free clock net within reach of [$tap getName]"
   }
   set input [$tap findITerm A]
   set chosen ""
-  foreach candidate [lrange [lsort -real -index 0 $candidates] 0 [expr {$::sram_trials - 1}]] {
+  foreach candidate [lrange $candidates 0 [expr {$::sram_trials - 1}]] {
     set net [lindex $candidate 1]
     $input connect $net
     estimate_parasitics -placement

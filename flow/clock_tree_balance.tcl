@@ -208,3 +208,78 @@ set means [balance_means $branches]
 set values [dict values $means]
 utl::info FLW 972 [format "clock_tree_balance: branch means %.3f to %.3f ns, %d buffers in all" \
   [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $index]
+set ::balance_target $target
+set ::balance_index $index
+
+# leaves early against the target after the branch passes, the SRAM taps hung (experiment E11: a gather leaf 0.22
+# ns and an accumulator leaf 0.22 ns under the median inside balanced branches), get pads of their own ahead of
+# their buffer; flow/clock_tree_finish.tcl calls this last
+set ::balance_leaf_tolerance_ns 0.10
+proc ::balance_leaves {block} {
+  set trimmed 0
+  set padded 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [balance_driver $net]
+    if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set pins {}
+    set iterms {}
+    set others 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
+        lappend pins [get_pins "[$inst getName]/CLK"]
+        lappend iterms $iterm
+      } else {
+        incr others
+      }
+    }
+    if {![llength $pins] || "clk_core" ni [lmap clock [get_property [lindex $pins 0] clocks] {get_name $clock}]} {
+      continue
+    }
+    set sum 0.0
+    foreach pin $pins {
+      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    set deficit [expr {$::balance_target - $sum / [llength $pins]}]
+    if {$deficit <= $::balance_leaf_tolerance_ns} {
+      continue
+    }
+    set stages [expr {max(1, int(round($deficit / $::balance_step_ns)))}]
+    # a leaf that also feeds buffers or gates keeps them where they are: its registers alone go behind the pads
+    if {$others} {
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set name clock_balance_$::balance_index
+      insert_buffer -buffer_cell $::balance_cell -load_pins $pins -buffer_name $name -net_name ${name}_clk \
+        -location [list [expr {$sum_x / [llength $pins] / 1000.0}] [expr {$sum_y / [llength $pins] / 1000.0}]]
+      set head "[[[balance_driver [[lindex $iterms 0] getNet]] getInst] getName]/A"
+      incr ::balance_index
+      incr padded
+      incr stages -1
+    } else {
+      set head "[[$driver getInst] getName]/A"
+    }
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      balance_pad $block $head $::balance_index
+      incr ::balance_index
+      incr padded
+    }
+    incr trimmed
+  }
+  estimate_parasitics -placement
+  utl::info FLW 974 [format "clock_tree_balance: %d early leaves padded with %d buffers, target %.3f ns" $trimmed \
+    $padded $::balance_target]
+}

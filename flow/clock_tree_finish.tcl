@@ -1,7 +1,7 @@
-# after the tree (POST_CTS_TCL): nets over the fanout limit split, far registers buffered, leaves near the
-# revision registers split, the tree builder's delay buffers out, branches balanced by timing, SRAM taps hung on
-# the tree, then timing repair with port budgets counted from the mean clock arrival (CLOCK_TREE_ONLY = 1 stops
-# before the repair); reads and writes the clock tree database
+# after the tree (sourced by POST_CTS_TCL): nets over the fanout limit split, far registers buffered, leaves near
+# the revision registers split, the tree builder's delay buffers out, branches balanced by timing, SRAM taps hung on
+# the tree, early leaves padded; timing repair follows in flow/cts_repair.tcl; reads and writes the clock tree
+# database
 source $::env(FLOW_SCRIPTS)/clock_fanout_split.tcl
 source $::env(FLOW_SCRIPTS)/clock_far_sinks.tcl
 source $::env(FLOW_SCRIPTS)/clock_eco_leaves.tcl
@@ -14,13 +14,8 @@ read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 source $::env(FLOW_SCRIPTS)/clock_tree_balance.tcl
 source $::env(FLOW_SCRIPTS)/clock_sram_hang.tcl
+balance_leaves [ord::get_db_block]
 global_connect
 detailed_placement
 estimate_parasitics -placement
 report_clock_latency -clock clk_core
-if {[info exists ::env(CLOCK_TREE_ONLY)] && $::env(CLOCK_TREE_ONLY)} {
-  return
-}
-repair_timing_helper
-detailed_placement
-check_placement -verbose

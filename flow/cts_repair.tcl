@@ -1,22 +1,11 @@
-# after the tree: split leaves near the revision registers, the SRAM clock pins moved up the tree, clock buffers
-# that reach out of a store channel moved to its mouth, the gather's gated branches and long or crowded clock nets
-# mended, then timing
-# repair with port budgets counted from the mean clock arrival; reads and writes the clock tree database
-source $::env(FLOW_SCRIPTS)/clock_eco_leaves.tcl
-global_connect
-detailed_placement
+# after the tree: the clock structure of flow/clock_tree_finish.tcl, then timing repair with port budgets counted
+# from the mean clock arrival; reads and writes the clock tree database
+source $::env(FLOW_SCRIPTS)/clock_tree_finish.tcl
 
+# Setup reads about 0.6 ns worse on global-route parasitics than on placement estimates (run P23: 0.000 ns after
+# the tree, -0.994 ns at global route, where repair is slow), so the tree stage repairs setup with 0.3 ns to spare.
 source $::env(FLOW_SCRIPTS)/free_store_buffers.tcl
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-estimate_parasitics -placement
-source $::env(FLOW_SCRIPTS)/clock_macro_branch.tcl
-source $::env(FLOW_SCRIPTS)/clock_channel_mouth.tcl
-source $::env(FLOW_SCRIPTS)/clock_branches.tcl
-global_connect
-detailed_placement
-estimate_parasitics -placement
-report_clock_latency -clock clk_core
+set ::env(SETUP_SLACK_MARGIN) 0.3
 repair_timing_helper
 detailed_placement
 check_placement -verbose
