@@ -21,9 +21,11 @@ proc output_net {inst} {
 }
 
 # A chain must not end on a synchronizer flop, so that the scan output never hangs on a first stage,
-# nor on a flop whose output is already a port.
+# nor on a flop whose output is already a port. Nor does it end in the register port's clk_csr front end:
+# scan_out is timed on clk_core in functional mode, and sign-off's crossing check failed run P23 on scan_out[7]
+# behind u_csr.u_front.held_wdata.
 proc can_end_chain {inst} {
-  if {[regexp {(^|\.)u_sync(\.|$)|sync_q} [floorplan::plain_name $inst]]} {
+  if {[regexp {(^|\.)u_sync(\.|$)|sync_q|^u_csr\.u_front\.} [floorplan::plain_name $inst]]} {
     return 0
   }
   set net [[$inst findITerm Q] getNet]

@@ -24,6 +24,9 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
 export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
+# the divider is mapped at canonicalization, since the abc pass of generic synthesis turns its subtracts into
+# ripple chains
+export SYNTH_CANONICALIZE_TCL = $(FLOW_SCRIPTS)/synth_divider.tcl
 
 # Booth multipliers: without them Yosys builds array multipliers, and gather's derotator missed placed timing by
 # 0.58 ns; with them the placed worst slack is -0.32 ns
