@@ -27,7 +27,6 @@ SETTINGS = {
     "MAX_ROUTING_LAYER": lambda value: value == "Metal5",
     "CORNERS": lambda value: value.split() == ["slow", "fast"],
     "NUM_CORES": lambda value: value == "8",
-    "CTS_CLUSTER_SIZE": lambda value: value.isdigit() and int(value) <= 8,
     "SYNTH_HIERARCHICAL": lambda value: value == "1",
     "ABC_AREA": lambda value: value == "1",
     "REMOVE_ABC_BUFFERS": lambda value: value == "1",
@@ -200,7 +199,7 @@ def scan(facts, findings):
 def read_settings(config, values):
     """Assignments of a make fragment and of the fragments it includes from its own folder."""
     config = pathlib.Path(config)
-    for line in config.read_text().splitlines():
+    for line in config.read_text().replace("\\\n", " ").splitlines():
         included = re.match(r"^\s*-?include\s+\$\(FLOW_SCRIPTS\)/(\S+)\s*$", line)
         if included:
             read_settings(config.parent / included.group(1), values)
@@ -215,6 +214,15 @@ def settings(config, facts, findings):
     values = read_settings(config, {})
     for name, wanted in SETTINGS.items():
         findings.check(name in values and wanted(values[name]), f"flow setting {name} = {values.get(name, '(unset)')}")
+    # the kit's fanout limit of 8 binds clock nets: leaves and gate clusters of the tree builder at most 8
+    arguments = values.get("CTS_ARGS", "").split()
+    if arguments:
+        for flag in ("-sink_clustering_size", "-macro_clustering_size"):
+            size = arguments[arguments.index(flag) + 1] if flag in arguments[:-1] else "(unset)"
+            findings.check(size.isdigit() and int(size) <= 8, f"flow setting CTS_ARGS {flag} {size}")
+    else:
+        size = values.get("CTS_CLUSTER_SIZE", "(unset)")
+        findings.check(size.isdigit() and int(size) <= 8, f"flow setting CTS_CLUSTER_SIZE = {size}")
     layers = facts.get("supply_layers", {})
     findings.check("TopMetal2" not in layers, "supply shapes on TopMetal2")
     findings.check("TopMetal1" in layers and "Metal5" in layers, f"supply layers are {sorted(layers)}")
