@@ -8,26 +8,31 @@ iterations.
 
 ![routed design](doc/images/routed.png)
 
-The picture shows run P19 after detailed routing (the flow's final routing view, halved by
-`make -f Makefile.flow routed-picture`): store column in the north-west with its four channels, FFT banks under the
-closed north-east notch with table A under FFT bank 1, table B in the south-east corner. The white crosses at
-banks 1, 3 and 5 mark the router's remaining Metal5 shorts.
+The picture shows run P23 after detailed routing and the repair stage (the flow's final routing view, halved):
+store column in the north-west with its four channels, FFT banks under the closed north-east notch with table A
+under FFT bank 1, table B in the south-east corner.
 
-**State: not signed off.** The last whole sign-off run on a detail-routed database,
-`signoff run signoff/senna_doa.toml -j 8 --record` on run P18 at commit `817f949`, ended in **SIGNOFF FAIL**
-(routing and LVS: 6 Metal5 shorts; slack: setup -1.04 ns, recovery -0.87 ns, hold -0.21 ns; electrical; clock slew).
-The closure runs that followed (P21, P22; Runs, records R10 to R12) changed the reset distribution (a release
-register for each unit), the memory grids (straps 12 um clear of the pin edges), the flow's parasitics (sign-off's
-cut resistances and capacitance scaling), the drivers at the memory pins, repair at global route and the store
-channel width (110 um). They reach global routing, which now stops on any overflow: 4 units remain in P22 at the
-east end of store channel 2, so no database since P18 has been detail-routed or signed off. The figures below are
-P18's unless a row names another run. The revision with both ECOs has its patches, bench and flow (`Makefile.eco`);
-ECO 1 was placed and routed on P19 (equivalence and frozen checks pass, update path -1.79 ns), ECO 2 is not yet
-routed, and neither revision is signed off, so there is no release 1.0 yet.
+**State: not signed off.** The last whole sign-off run, `signoff run signoff/senna_doa.toml -j 8 --record` on run
+P23 (flow of commit `44d44c2`, sign-off at commit `e63be4c`), ended in **SIGNOFF FAIL** with four misses, each in
+`signoff/pending`: setup -0.115 ns at slow on one endpoint of 15,355 (the refiner's lane-0 multiplier), two
+capacitance misses (330 fF and 312 fF against 300 fF), one clock pin at 153 ps against 150 ps at typical, and a
+crossing (scan chain 7 ends on a `clk_csr` register of the register port's front end). Routing (0 violations), LVS,
+DRC, antennas, hold, recovery, static drop, equivalence and the bench pass. The flow's own final timing read the
+same -0.115 ns. The project's clock check fails on P23's stock tree (register skew 0.764 ns against 0.35 ns).
+Runs, records R13 to R15, give the causes and fixes.
+
+The committed flow has moved on from P23 (commit `54cad83` and later): the designed clock tree (skew 0.266 ns on
+P24), setup repair after the tree with 0.3 ns to spare, the reset pin's budget without the mean clock arrival, the
+dividers mapped ahead of generic synthesis (P25: global routing at -0.57 ns and TNS -14.1 ns against P23's -0.68 ns
+and -47.9 ns, hold +0.004 ns against -0.64 ns), and chain ends kept out of the `clk_csr` front end. That flow has
+been run only to global routing (P25), not routed or signed off. ECO 1 was placed on P23's routed database (369
+cells, about 0.42% of the instances, update path -0.124 ns on placement estimates) but its incremental route kept
+16 violations; ECO 2 was not finished. Neither ECO revision is signed off, so there is no release 1.0.
 
 ## Targets and results
 
-RTL of commit `39af4ea` (frozen). Sign-off figures are from the whole run on P18 (flow of `817f949`, 8 threads,
+RTL of commit `39af4ea` (frozen). Rows that name P23 are from its whole sign-off run (flow of `44d44c2`, sign-off at
+`e63be4c`, 8 threads, `runs/reports/signoff_p23.txt`); rows that name P18 are from the earlier run (flow of `817f949`, 8 threads,
 `runs/reports/signoff_p18.txt`); bench, coverage and mutants from the same run.
 
 | target | requirement | measured | run |
@@ -42,15 +47,15 @@ RTL of commit `39af4ea` (frozen). Sign-off figures are from the whole run on P18
 | utilization over the L | 45% at the start | 44.70% (scan-mapped cells plus macros over the L core) | P12, `scripts/check_utilization.py` |
 | outline | L, notch 40% x 45% | frozen: die 2,390 x 2,390 um, notch x 1,434 to 2,390 um, y 1,314.5 to 2,390 um | synthesis of P4 |
 | store channels | at least 26 um of rows (DR-5) | 86.9 um in 110 um channels | P22, `scripts/check_channels.py` |
-| global routing | no overflow | 4 (store channel 2's east end) | P22 |
+| global routing | no overflow | 0 | P23, P25 |
 | scan | 8 chains within 1%, flushed | 8 chains of 898 or 899 flops; all flush in simulation of the routed netlist | P19, `make scan-flush` |
-| clock tree | leaves of 8, 6 near the revision registers, SRAM pins 0.6 to 1.0 ns early, register skew 0.35 ns at slow | widest leaf 8, 6 near the revision registers; insertion 2.89 ns, skew 0.772 ns; SRAM lead 0.686 ns (designed tree, not yet in the flow: skew 0.393 ns, record R11) | P21 tree, `make clock-check` |
-| core clock | 7.30 ns at slow, hold at fast | setup -1.04 ns (235 endpoints), recovery -0.87 ns, hold -0.21 ns; fast setup +2.05 ns | P18 sign-off |
+| clock tree | leaves of 8, 6 near the revision registers, SRAM pins 0.6 to 1.0 ns early, register skew 0.35 ns at slow, clock pins 150 ps at typical | stock tree of P23: skew 0.764 ns, SRAM lead 0.671 ns, 8 pins over 150 ps (fails); designed tree of P24: skew 0.266 ns, lead 0.744 ns, 1 pin at 215 ps (fails), not routed | P23 and P24, `make clock-check` |
+| core clock | 7.30 ns at slow, hold at fast | setup -0.115 ns (1 of 15,355 endpoints), hold +0.019 ns, recovery met | P23 sign-off |
 | port skew | sign-off bars | 0.25 ns (clk_core), 0.19 ns (clk_csr) at slow | P18 sign-off |
-| routing | Metal1 to Metal5, no violation | 6 Metal5 shorts; 4.70 m of wire, nothing above Metal5; antennas 0 | P18 sign-off |
+| routing | Metal1 to Metal5, no violation | 0 violations, 4.66 m of wire, antennas 0 | P23 sign-off |
 | static drop | 3% per rail | 0.137% (VSS), 0.119% (VDD) on the workload's activity | P18 sign-off |
-| power | reported | 57.8 mW at typical, workload run | P18 sign-off |
-| DRC, LVS | clean | DRC 0 markers; LVS 1 short (the routing shorts), 0 opens | P18 sign-off |
+| power | reported | 57.9 mW at typical, workload run | P23 sign-off |
+| DRC, LVS | clean | pass (LVS with the SRAMs as the kit's black boxes) | P23 sign-off |
 
 `ROT_LANES` is 1. A second lane adds about 21,000 cells to the refiner and is not needed for throughput. The cell
 count is 2.2 times the plan's 31,000. Most of it is arithmetic that the specification fixes: the refiner's 22-bit
@@ -74,28 +79,27 @@ test, named in its commit. The outline that 45% utilization gave at freeze is fi
 
 ## Sign-off
 
-`signoff run signoff/senna_doa.toml -j 8 --record` on P18 (commit `817f949`, both modes, slow, typical and fast)
-took 20 minutes and ended in SIGNOFF FAIL. `runs/reports/signoff_p18.txt` holds its result lines, and Runs, record
-R9, the causes.
+`signoff run signoff/senna_doa.toml -j 8 --record` on P23 (sign-off at commit `e63be4c`, both modes, slow, typical
+and fast) took 24 minutes and ended in SIGNOFF FAIL. `runs/reports/signoff_p23.txt` holds its result lines,
+`runs/reports/closure_p23.txt` the flow's excerpts (global routing, detailed routing, repair, worst path, clock
+check), and Runs, record R15, the causes.
 
-| result on P18 | checks |
+| result on P23 | checks |
 |---|---|
-| pass | lock, design, size, bench, structure, crossings, equiv, placement, coverage, grid, gatesim, macros, mutants, rtl, goals |
-| pass, with a stale pending row | antenna, parasitics, power, corners, constrained, exceptions, sdc, ir, drc (rows removed since) |
-| open | routing (6 shorts), lvs (1 short), slack, electrical, clocks |
-| not applicable | rebuilt, frozen, levels, faults |
+| pass | lock, design, size, bench, structure, coverage, equiv, placement, parasitics, corners, antenna, grid, gatesim, constrained, exceptions, sdc, power, macros, mutants, ir, rtl, drc and the rest |
+| pass but for a stale pending row (removed since) | routing, lvs |
+| open | slack (-0.115 ns, 1 endpoint), electrical (2 capacitance), clocks (1 pin at 153 ps) |
+| fail | crossings (scan chain 7 ends on a `clk_csr` register) |
+| not applicable | frozen, rebuilt, levels, faults |
 
-Every open item stands in `signoff/pending` with its figure and reason. The project's own checks: `make
-flow-checks` passes on the placed database (P12, which P13 to P20 share), `make clock-check` fails on the SRAM lead
-(0.544 ns at slow on P19), `make scan-flush` passes on P19's routed netlist, `make x-check` passes in CI. Report
-excerpts are in `runs/reports/`.
+Every open item and the crossing stand in `signoff/pending` with their figures. The project's own checks:
+`make flow-checks` passes on P23's and P25's placed databases (drop 0.59% at placement); `make clock-check` fails on
+P23 (above); `make x-check` passes in CI; `make scan-flush` was not run on P23. The flow's final timing with
+sign-off's extraction conventions (`make -f Makefile.flow final-timing`) read -0.115 ns, within 1 ps of sign-off.
 
 The repair stage on the routed database (`make -f Makefile.flow route-repair`, between `route` and `finish`)
-extracts parasitics in a session of its own, moves the gather's coefficient gate to the product gate's clock net,
-splits clock drivers over the fanout limit, buffers far register sinks, repairs slew, capacitance, setup and hold,
-and reroutes every touched net and the shorted ones. P19 left 14 shorts and read -4.70 ns in the flow's report,
-because the nets that it changed had no parasitics source; P20, with placement estimates for them, estimated 0.00
-ns but left 41 shorts. Neither was signed off.
+extracts parasitics in a session of its own, repairs slew, capacitance, fanout, setup and hold on them, and
+reroutes every touched net. On P23 it added 40 buffers and 10 hold buffers and rerouted 96 nets to 0 violations.
 
 ## What is closed and what is open
 
@@ -112,7 +116,7 @@ Closed:
   clock tree with the SRAM branch, the split leaves near the revision registers and the clock buffers moved out of
   the store channels, global routing, detailed routing with antenna repair, repair on the routed database, fill,
   GDS.
-* A whole sign-off run on a detail-routed database in both modes (P18, SIGNOFF FAIL, above).
+* A whole sign-off run on a detail-routed database in both modes (P23, SIGNOFF FAIL with four misses, above).
 * Global routing of the store column (Runs, records R6 to R8): Metal5 over the SRAMs counted by the router, SRAM pin
   rows on the routing tracks, the pair cells kept in their channels, buffers at the channel mouths for nets and
   clock wires that leave a channel, a 420 um FFT band, table A beside refine. Overflow 28 (24,592 in P10).
@@ -123,17 +127,17 @@ Closed:
 
 Open:
 
-* Global routing: 4 units of overflow at the east end of store channel 2 (P22), so detailed routing of the closure
-  changes has not started; the shorts, slack, electrical and clock-slew misses of P18 stand in `signoff/pending`.
-* Clock tree: register skew 0.772 ns at slow against 0.35 ns (P21); the designed tree of record R11 reads 0.393 ns
-  and is committed but not yet referenced by `flow/closure.mk`.
-* The flow-to-sign-off slack comparison (`make -f Makefile.flow final-timing`) waits for a routed database.
-* ECOs: ECO 1 needs sizing and buffering of its patch cells (update path -1.79 ns on P19); ECO 2 is derived and
-  placed but not routed; neither revision's sign-off has run. ECO 1 holds its selection in the existing
-  `singular_q` register and so adds no flop, against the requirements' estimate of one. The quarter-bin Doppler
-  clamp raises the model's worst residual Doppler error on the base accuracy targets from 0.022 to 0.23 bin.
-* Hand-off views (`make handoff`) are built only from P19's database, which is not signed off; the ECO revision's
-  views wait for its routed database. Release 1.0 waits for both revisions.
+* Sign-off of the base: P23's four misses in `signoff/pending` (setup -0.115 ns on the lane-0 multiplier, two
+  capacitance misses, one clock pin at 153 ps, scan chain 7 ending in the `clk_csr` front end). The committed flow
+  after P23 (designed tree, divider synthesis, chain ends) has reached only global routing (P25) and must be routed
+  and signed off; the multiplier's final adder is probably rippled by generic synthesis as the dividers were.
+* Clock tree: the project's clock check fails on P23 (skew 0.764 ns) and on P24's designed tree (one clock-gate pin
+  at 215 ps at typical).
+* Scan flush: not run on P23's routed netlist (record R15).
+* ECOs: ECO 1 on P23 routes with 16 violations left and reads -0.124 ns on the update path; ECO 2 not finished;
+  neither revision's disturbance count, sign-off or scan flush has run on P23. The quarter-bin Doppler clamp raises
+  the model's worst residual Doppler error on the base accuracy targets from 0.022 to 0.23 bin.
+* Hand-off views (`make handoff`) are built only from P19's database; release 1.0 waits for both revisions.
 * The plan's cell figure (above).
 * Mutant survivors that leave every port trace unchanged are listed with their reasoning in the run records (Runs,
   record R3).
