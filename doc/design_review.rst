@@ -201,7 +201,36 @@ records R9 and R10, give the figures.
      - The pending list had nine stale rows after P18.
      - low
      - Rows are rewritten after each whole run.
-     - ``signoff/pending`` holds P18's misses only.
+     - ``signoff/pending`` holds P18's misses only; rewritten to P23's four misses after its run (record R15).
+   * - C-10
+     - Core grid via stacks under the TopMetal1 strap nearest a store channel's mouth take the Metal3 and Metal5
+       tracks where the channel's demand peaks: 4 units of global-route overflow in P22.
+     - medium
+     - Channel rails fed at every second strap, none at the strap nearest the mouth.
+     - P23 and P25: global routing with 0 overflow (records R13, R14).
+   * - C-11
+     - Setup repair strings 22 to 54 single-load rebuffer cells in series, and buffer removal is skipped, so repair
+       at global route stalls (-1.455 ns on the divider, P23).
+     - high
+     - Chains of three or more removed after each repair, then setup repaired without buffering.
+     - P23: tree stage 0.000 ns, sign-off -0.115 ns on one endpoint (record R15).
+   * - C-12
+     - Generic synthesis rewrites the divider's parallel-prefix subtracts into ripple chains (4.64 ns unloaded,
+       -0.64 ns at global route).
+     - high
+     - Dividers mapped ahead of generic synthesis with Brent-Kung carries, proved equal to the RTL.
+     - P25: 2.62 ns unloaded, -0.57 ns and TNS -14.1 ns at global route; not routed (record R14).
+   * - C-13
+     - The reset pin's input delay counted from the mean clock arrival eats its latency-free bound of one period
+       (-0.42 ns at 3.03 ns of insertion).
+     - medium
+     - The pin's 3.65 ns given without the mean clock arrival.
+     - Not yet signed off with the new constraint (record R14).
+   * - C-14
+     - Scan chain 7 ends on a ``clk_csr`` register, so ``scan_out[7]`` carries register-clock data in functional mode.
+     - medium
+     - Chain ends kept out of the ``clk_csr`` front end.
+     - P23 sign-off fails ``crossings``; the fix is not yet run (record R15).
    * - R3-1
      - The 10 release registers have equal inputs; a flat synthesis merges them into one that drives every reset pin.
      - high
