@@ -1,6 +1,7 @@
-# after the tree: registers more than 250 um from the buffer that clocks them (this stage's trees: 195 ps of
-# clock slew at typical on u_newton/exponent_load_q, 0.10 ns of wire from its leaf) get a buffer at the centre
-# of such registers on that net; reads and writes the clock tree database
+# after the tree: registers and clock gates more than 250 um from the buffer that clocks them (this stage's trees:
+# 195 ps of clock slew at typical on u_newton/exponent_load_q, 0.10 ns of wire from its leaf; run P24: 215 ps on
+# the gate u_ingest/u_data_gate/u_cell, 660 um from its buffer) get a buffer at the centre of such sinks on that
+# net, or halfway to it when the centre is over 500 um away; reads and writes the clock tree database
 set block [ord::get_db_block]
 set db [ord::get_db]
 set far [expr {250 * [$block getDbUnitsPerMicron]}]
@@ -21,7 +22,7 @@ foreach net [$block getNets] {
   lassign [$driver getAvgXY] found driver_x driver_y
   set distant {}
   foreach iterm [$net getITerms] {
-    if {$iterm eq $driver || ![regexp {^sg13g2_s?df} [[[$iterm getInst] getMaster] getName]]} {
+    if {$iterm eq $driver || ![regexp {^sg13g2_(s?df|s?lgcp)} [[[$iterm getInst] getMaster] getName]]} {
       continue
     }
     lassign [$iterm getAvgXY] found x y
@@ -46,8 +47,14 @@ foreach net [$block getNets] {
     $iterm disconnect
     $iterm connect $output
   }
-  $buffer setLocation [expr {$sum_x / [llength $distant]}] [expr {$sum_y / [llength $distant]}]
+  set centre_x [expr {$sum_x / [llength $distant]}]
+  set centre_y [expr {$sum_y / [llength $distant]}]
+  if {abs($centre_x - $driver_x) + abs($centre_y - $driver_y) > 2 * $far} {
+    set centre_x [expr {($centre_x + $driver_x) / 2}]
+    set centre_y [expr {($centre_y + $driver_y) / 2}]
+  }
+  $buffer setLocation $centre_x $centre_y
   $buffer setPlacementStatus PLACED
   incr added
 }
-utl::info FLW 977 "clock_far_sinks: $added buffers for registers over 250 um from their clock buffer"
+utl::info FLW 977 "clock_far_sinks: $added buffers for registers and clock gates over 250 um from their clock buffer"
