@@ -123,6 +123,53 @@ foreach inst $macros {
 }
 global_route -start_incremental
 
+# drivers over their capacitance limit on the extracted wires
+# repair_design finds them (run P23: u_store/_47_/Y on 330 fF, 300 allowed), but it estimates a net again from
+# placement once it changes it, finds the shorter estimate within the limit and leaves the driver as it was. Each
+# such driver is sized up to the next strength of its cell, whose limit is twice as high.
+sta::redirect_string_begin
+report_check_types -max_capacitance -violators
+set capacitance_report [sta::redirect_string_end]
+set upsized {}
+foreach line [split $capacitance_report "\n"] {
+  if {[regexp {^\s*$|^max capacitance$|^Pin\s+Limit\s+Cap\s+Slack$|^-+$} $line]} {
+    continue
+  }
+  if {![regexp {^(\S+)/[^/\s]+\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> name]} {
+    utl::error FLW 963 "unparsed line in the capacitance report: $line"
+  }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$inst eq "NULL"} {
+    utl::error FLW 965 "instance $name of the capacitance report is not in the database"
+  }
+  if {$inst in $upsized} {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.+)_(\d+)$} $master -> cell strength]} {
+    utl::error FLW 964 "no stronger cell for $name ($master)"
+  }
+  set stronger ""
+  foreach size {2 4 8 16} {
+    if {$size > $strength && [$db findMaster ${cell}_$size] ne "NULL"} {
+      set stronger ${cell}_$size
+      break
+    }
+  }
+  if {$stronger eq ""} {
+    utl::error FLW 964 "no stronger cell for $name ($master)"
+  }
+  if {[replace_cell $name $stronger] != 1} {
+    utl::error FLW 966 "$name could not take $stronger"
+  }
+  lappend upsized $inst
+  puts "route_repair: $name from $master to $stronger for its extracted load"
+}
+puts "route_repair: [llength $upsized] drivers sized up for their extracted load"
+
 # electrical and timing repair
 # Parasitics of the nets that the repair changes come from the incremental global route.
 repair_design
