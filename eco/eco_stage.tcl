@@ -631,6 +631,9 @@ foreach net $touched {
 puts "eco_stage: [llength $touched] nets to route"
 global_route -end_incremental
 
+# the global-route hook closed Metal5 over the memories again; the base's detailed routes run there
+source $::env(FLOW_SCRIPTS)/open_memory_interiors.tcl
+
 # detailed route, antennas, fill
 set_routing_layers -signal Metal2-Metal5
 set_propagated_clock [all_clocks]
