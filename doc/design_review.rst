@@ -219,18 +219,45 @@ records R9 and R10, give the figures.
        -0.64 ns at global route).
      - high
      - Dividers mapped ahead of generic synthesis with Brent-Kung carries, proved equal to the RTL.
-     - P25: 2.62 ns unloaded, -0.57 ns and TNS -14.1 ns at global route; not routed (record R14).
+     - P25: 2.62 ns unloaded, -0.57 ns and TNS -14.1 ns at global route (record R14). P26 signed off with no
+       divider path among its misses (record R16).
    * - C-13
      - The reset pin's input delay counted from the mean clock arrival eats its latency-free bound of one period
        (-0.42 ns at 3.03 ns of insertion).
      - medium
      - The pin's 3.65 ns given without the mean clock arrival.
-     - Not yet signed off with the new constraint (record R14).
+     - P26 sign-off: recovery and the reset pin pass (record R16).
    * - C-14
      - Scan chain 7 ends on a ``clk_csr`` register, so ``scan_out[7]`` carries register-clock data in functional mode.
      - medium
      - Chain ends kept out of the ``clk_csr`` front end.
-     - P23 sign-off fails ``crossings``; the fix is not yet run (record R15).
+     - P23 sign-off fails ``crossings`` (record R15); P26 passes it (record R16).
+   * - C-15
+     - A clock gate with one load sits 660 um from the tree buffer that clocks it: 215 ps of clock slew at typical
+       on ``u_ingest/u_data_gate/u_cell`` (P24).
+     - medium
+     - Far-sink buffers also serve clock gates, halfway to them when they are over 500 um away.
+     - P26: clock slew at most 146 ps on the flow's estimates; sign-off reads 151.9 ps on 3 register pins at
+       typical, which stay open (record R16).
+   * - C-16
+     - Route repair finds capacitance misses on the extracted wires, but ``repair_design`` estimates a changed net
+       again from placement and leaves the driver (P23: 330 fF and 312 fF against 300 fF).
+     - medium
+     - Drivers over their limit on the extracted wires are sized up to their cell's next strength first.
+     - P26: 4 registers sized up, ``electrical`` passes (record R16).
+   * - C-17
+     - In ``shift`` the ``csr_`` inputs are timed on ``clk_core`` from the mean register arrival, while the
+       front-end registers are clocked 0.34 ns later through the test clock mux; the flow SDC times those ports on
+       ``clk_csr`` only, so no stage repairs their hold (P26: -0.423 ns at slow, -0.228 ns at fast).
+     - high
+     - Open: the flow SDC must give those ports their shift-mode budget on ``clk_core``.
+     - P26 sign-off (record R16).
+   * - C-18
+     - The route repair's reroute of 258 nets left the path from ``u_gather/read`` to the store banks' ``A_ADDR``
+       at -0.296 ns, where the repair had read 0.00 ns on its estimates.
+     - high
+     - Open: a second extraction and repair round on the rerouted nets.
+     - P26 sign-off (record R16).
    * - R3-1
      - The 10 release registers have equal inputs; a flat synthesis merges them into one that drives every reset pin.
      - high

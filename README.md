@@ -8,31 +8,29 @@ iterations.
 
 ![routed design](doc/images/routed.png)
 
-The picture shows run P23 after detailed routing and the repair stage (the flow's final routing view, halved):
+The picture shows run P26 after detailed routing and the repair stage (the flow's final routing view, halved):
 store column in the north-west with its four channels, FFT banks under the closed north-east notch with table A
 under FFT bank 1, table B in the south-east corner.
 
 **State: not signed off.** The last whole sign-off run, `signoff run signoff/senna_doa.toml -j 8 --record` on run
-P23 (flow of commit `44d44c2`, sign-off at commit `e63be4c`), ended in **SIGNOFF FAIL** with four misses, each in
-`signoff/pending`: setup -0.115 ns at slow on one endpoint of 15,355 (the refiner's lane-0 multiplier), two
-capacitance misses (330 fF and 312 fF against 300 fF), one clock pin at 153 ps against 150 ps at typical, and a
-crossing (scan chain 7 ends on a `clk_csr` register of the register port's front end). Routing (0 violations), LVS,
-DRC, antennas, hold, recovery, static drop, equivalence and the bench pass. The flow's own final timing read the
-same -0.115 ns. The project's clock check fails on P23's stock tree (register skew 0.764 ns against 0.35 ns).
-Runs, records R13 to R15, give the causes and fixes.
+P26 (flow and sign-off at commit `cb995a2`, whose tree the merge `23a1d3e` keeps), ended in **SIGNOFF FAIL** with
+two open checks, each in `signoff/pending`: slack (setup -0.296 ns at slow on 10 of 15,354 endpoints, from
+`u_gather/read` to the store banks' addresses, and shift-mode hold -0.42 ns on the register port's `csr_` inputs)
+and clocks (3 clock pins at 151.9 ps against 150 ps at typical). Crossings and capacitance, which failed on P23,
+now pass, as do routing (0 violations), LVS, antennas, static drop, equivalence, functional hold, recovery, the
+bench and mutants. The flow's own final timing read the same -0.296 ns. The project's clock check on P26's tree
+fails on register skew (0.369 ns at slow against 0.35 ns); the scan flush passes on P26's routed netlist. Runs,
+record R16, gives the causes.
 
-The committed flow has moved on from P23 (commit `54cad83` and later): the designed clock tree (skew 0.266 ns on
-P24), setup repair after the tree with 0.3 ns to spare, the reset pin's budget without the mean clock arrival, the
-dividers mapped ahead of generic synthesis (P25: global routing at -0.57 ns and TNS -14.1 ns against P23's -0.68 ns
-and -47.9 ns, hold +0.004 ns against -0.64 ns), and chain ends kept out of the `clk_csr` front end. That flow has
-been run only to global routing (P25), not routed or signed off. ECO 1 was placed on P23's routed database (369
-cells, about 0.42% of the instances, update path -0.124 ns on placement estimates) but its incremental route kept
-16 violations; ECO 2 was not finished. Neither ECO revision is signed off, so there is no release 1.0.
+Both ECO stages route clean on a trial base (P23: ECO 1 with 369 cells, then ECO 2 with 46 cells and its two
+registers, 0 violations each), but neither ECO revision has been built on P26 or signed off, so there is no
+release 1.0.
 
 ## Targets and results
 
-RTL of commit `39af4ea` (frozen). Rows that name P23 are from its whole sign-off run (flow of `44d44c2`, sign-off at
-`e63be4c`, 8 threads, `runs/reports/signoff_p23.txt`); rows that name P18 are from the earlier run (flow of `817f949`, 8 threads,
+RTL of commit `39af4ea` (frozen). Rows that name P26 are from its whole sign-off run (flow and sign-off at
+`cb995a2`, 8 threads, `runs/reports/signoff_p26.txt`); rows that name P23 from the run before it (flow of
+`44d44c2`, sign-off at `e63be4c`, `runs/reports/signoff_p23.txt`); rows that name P18 are from the earlier run (flow of `817f949`, 8 threads,
 `runs/reports/signoff_p18.txt`); bench, coverage and mutants from the same run.
 
 | target | requirement | measured | run |
@@ -47,15 +45,15 @@ RTL of commit `39af4ea` (frozen). Rows that name P23 are from its whole sign-off
 | utilization over the L | 45% at the start | 44.70% (scan-mapped cells plus macros over the L core) | P12, `scripts/check_utilization.py` |
 | outline | L, notch 40% x 45% | frozen: die 2,390 x 2,390 um, notch x 1,434 to 2,390 um, y 1,314.5 to 2,390 um | synthesis of P4 |
 | store channels | at least 26 um of rows (DR-5) | 86.9 um in 110 um channels | P22, `scripts/check_channels.py` |
-| global routing | no overflow | 0 | P23, P25 |
-| scan | 8 chains within 1%, flushed | 8 chains of 898 or 899 flops; all flush in simulation of the routed netlist | P19, `make scan-flush` |
-| clock tree | leaves of 8, 6 near the revision registers, SRAM pins 0.6 to 1.0 ns early, register skew 0.35 ns at slow, clock pins 150 ps at typical | stock tree of P23: skew 0.764 ns, SRAM lead 0.671 ns, 8 pins over 150 ps (fails); designed tree of P24: skew 0.266 ns, lead 0.744 ns, 1 pin at 215 ps (fails), not routed | P23 and P24, `make clock-check` |
-| core clock | 7.30 ns at slow, hold at fast | setup -0.115 ns (1 of 15,355 endpoints), hold +0.019 ns, recovery met | P23 sign-off |
+| global routing | no overflow | 0 | P23, P25, P26 |
+| scan | 8 chains within 1%, flushed | 8 chains of 899 or 900 flops (0.11% apart); all flush in simulation of the routed netlist | P26, `make scan-flush` |
+| clock tree | leaves of 8, 6 near the revision registers, SRAM pins 0.6 to 1.0 ns early, register skew 0.35 ns at slow, clock pins 150 ps at typical | designed tree of P26: skew 0.369 ns at slow (fails), SRAM lead 0.791 ns, leaves of 7 at most and 6 near the revision registers, clock slew at most 146 ps on the flow's estimates; sign-off reads 151.9 ps on 3 pins at typical (fails) | P26, `make clock-check` and sign-off |
+| core clock | 7.30 ns at slow, hold at fast | setup -0.296 ns (10 of 15,354 endpoints); functional hold and recovery met; shift-mode hold -0.423 ns at slow, -0.228 ns at fast on `csr_` inputs | P26 sign-off |
 | port skew | sign-off bars | 0.25 ns (clk_core), 0.19 ns (clk_csr) at slow | P18 sign-off |
-| routing | Metal1 to Metal5, no violation | 0 violations, 4.66 m of wire, antennas 0 | P23 sign-off |
-| static drop | 3% per rail | 0.137% (VSS), 0.119% (VDD) on the workload's activity | P18 sign-off |
-| power | reported | 57.9 mW at typical, workload run | P23 sign-off |
-| DRC, LVS | clean | pass (LVS with the SRAMs as the kit's black boxes) | P23 sign-off |
+| routing | Metal1 to Metal5, no violation | 0 violations, 4.60 m of wire, antennas 0 | P26 sign-off |
+| static drop | 3% per rail | 0.12% (VSS), 0.08% (VDD) on the workload's activity | P26 sign-off |
+| power | reported | 53.0 mW at typical, workload run | P26 sign-off |
+| DRC, LVS | clean | pass (LVS with the SRAMs as the kit's black boxes) | P26 sign-off |
 
 `ROT_LANES` is 1. A second lane adds about 21,000 cells to the refiner and is not needed for throughput. The cell
 count is 2.2 times the plan's 31,000. Most of it is arithmetic that the specification fixes: the refiner's 22-bit
@@ -79,27 +77,27 @@ test, named in its commit. The outline that 45% utilization gave at freeze is fi
 
 ## Sign-off
 
-`signoff run signoff/senna_doa.toml -j 8 --record` on P23 (sign-off at commit `e63be4c`, both modes, slow, typical
-and fast) took 24 minutes and ended in SIGNOFF FAIL. `runs/reports/signoff_p23.txt` holds its result lines,
-`runs/reports/closure_p23.txt` the flow's excerpts (global routing, detailed routing, repair, worst path, clock
-check), and Runs, record R15, the causes.
+`signoff run signoff/senna_doa.toml -j 8 --record` on P26 (sign-off at commit `cb995a2`, both modes, slow,
+typical and fast) took 26 minutes and ended in SIGNOFF FAIL. `runs/reports/signoff_p26.txt` holds its result
+lines, and Runs, record R16, the causes.
 
-| result on P23 | checks |
+| result on P26 | checks |
 |---|---|
-| pass | lock, design, size, bench, structure, coverage, equiv, placement, parasitics, corners, antenna, grid, gatesim, constrained, exceptions, sdc, power, macros, mutants, ir, rtl, drc and the rest |
-| pass but for a stale pending row (removed since) | routing, lvs |
-| open | slack (-0.115 ns, 1 endpoint), electrical (2 capacitance), clocks (1 pin at 153 ps) |
-| fail | crossings (scan chain 7 ends on a `clk_csr` register) |
+| pass | lock, design, size, bench, structure, coverage, equiv, placement, parasitics, corners, antenna, grid, gatesim, constrained, exceptions, sdc, power, macros, ir, routing, mutants, rtl, lvs, drc |
+| open | slack (setup -0.296 ns on 10 endpoints; shift-mode hold on `csr_` inputs), clocks (3 pins at 151.9 ps) |
+| pass but for a pending row of P23 that P26 no longer needs (removed since) | crossings, electrical |
 | not applicable | frozen, rebuilt, levels, faults |
 
-Every open item and the crossing stand in `signoff/pending` with their figures. The project's own checks:
-`make flow-checks` passes on P23's and P25's placed databases (drop 0.59% at placement); `make clock-check` fails on
-P23 (above); `make x-check` passes in CI; `make scan-flush` was not run on P23. The flow's final timing with
-sign-off's extraction conventions (`make -f Makefile.flow final-timing`) read -0.115 ns, within 1 ps of sign-off.
+Every open item stands in `signoff/pending` with its figure. The project's own checks on P26: `make clock-check` on
+the routed database fails on register skew (0.369 ns at slow); `make scan-flush` passes; `make flow-checks` and
+`make x-check` pass in CI. The flow's final timing with sign-off's extraction conventions
+(`make -f Makefile.flow final-timing`) read -0.296 ns at slow and +0.017 ns hold at fast, equal to sign-off's setup
+figure.
 
 The repair stage on the routed database (`make -f Makefile.flow route-repair`, between `route` and `finish`)
-extracts parasitics in a session of its own, repairs slew, capacitance, fanout, setup and hold on them, and
-reroutes every touched net. On P23 it added 40 buffers and 10 hold buffers and rerouted 96 nets to 0 violations.
+extracts parasitics in a session of its own, sizes up drivers over their capacitance limit on those wires, repairs
+slew, capacitance, fanout, setup and hold, and reroutes every touched net. On P26 it sized up 4 registers, added or
+resized 129 cells and rerouted 258 nets to 0 violations.
 
 ## What is closed and what is open
 
@@ -116,7 +114,8 @@ Closed:
   clock tree with the SRAM branch, the split leaves near the revision registers and the clock buffers moved out of
   the store channels, global routing, detailed routing with antenna repair, repair on the routed database, fill,
   GDS.
-* A whole sign-off run on a detail-routed database in both modes (P23, SIGNOFF FAIL with four misses, above).
+* Whole sign-off runs on detail-routed databases in both modes (P23 with four misses, P26 with two open checks,
+  both SIGNOFF FAIL, above).
 * Global routing of the store column (Runs, records R6 to R8): Metal5 over the SRAMs counted by the router, SRAM pin
   rows on the routing tracks, the pair cells kept in their channels, buffers at the channel mouths for nets and
   clock wires that leave a channel, a 420 um FFT band, table A beside refine. Overflow 28 (24,592 in P10).
@@ -127,17 +126,19 @@ Closed:
 
 Open:
 
-* Sign-off of the base: P23's four misses in `signoff/pending` (setup -0.115 ns on the lane-0 multiplier, two
-  capacitance misses, one clock pin at 153 ps, scan chain 7 ending in the `clk_csr` front end). The committed flow
-  after P23 (designed tree, divider synthesis, chain ends) has reached only global routing (P25) and must be routed
-  and signed off; the multiplier's final adder is probably rippled by generic synthesis as the dividers were.
-* Clock tree: the project's clock check fails on P23 (skew 0.764 ns) and on P24's designed tree (one clock-gate pin
-  at 215 ps at typical).
-* Scan flush: not run on P23's routed netlist (record R15).
-* ECOs: ECO 1 on P23 routes with 16 violations left and reads -0.124 ns on the update path; ECO 2 not finished;
-  neither revision's disturbance count, sign-off or scan flush has run on P23. The quarter-bin Doppler clamp raises
-  the model's worst residual Doppler error on the base accuracy targets from 0.022 to 0.23 bin.
-* Hand-off views (`make handoff`) are built only from P19's database; release 1.0 waits for both revisions.
+* Sign-off of the base: P26's misses in `signoff/pending`. Setup -0.296 ns on the path from `u_gather/read` to the
+  store banks' addresses, which the route repair's reroute left after its own estimate read 0.00 ns (review row
+  C-18). Shift-mode hold on the `csr_` inputs, which the flow SDC does not time on `clk_core` (C-17). Three clock
+  pins at 151.9 ps at typical on extracted wires.
+* Clock tree: the project's clock check fails on P26's register skew, 0.369 ns at slow against 0.35 ns.
+* ECOs: both ECO stages route clean on P23 as a trial base, and ECO 1's patch is derived against P26's netlist
+  (206 cells); neither revision has been routed on P26, and no disturbance count, ECO sign-off or ECO scan flush has
+  run on P26. The quarter-bin Doppler clamp raises the model's worst residual Doppler error on the base accuracy
+  targets from 0.022 to 0.23 bin.
+* Hand-off views: `make handoff` built every view of P23's database, with its stand-alone SDC check passing and its
+  damaged copies failing; not yet built from P26. Release 1.0 waits for both revisions.
+* Mapping the gather derotator ahead of generic synthesis gained 0.48 ns unloaded in a trial, but its equivalence
+  proof stayed undecided, so it is not in the flow (record R16).
 * The plan's cell figure (above).
 * Mutant survivors that leave every port trace unchanged are listed with their reasoning in the run records (Runs,
   record R3).
