@@ -135,8 +135,10 @@ Open:
   (206 cells); neither revision has been routed on P26, and no disturbance count, ECO sign-off or ECO scan flush has
   run on P26. The quarter-bin Doppler clamp raises the model's worst residual Doppler error on the base accuracy
   targets from 0.022 to 0.23 bin.
-* Hand-off views: `make handoff` built every view of P23's database, with its stand-alone SDC check passing and its
-  damaged copies failing; not yet built from P26. Release 1.0 waits for both revisions.
+* Hand-off views: `make handoff HANDOFF_REVISIONS=base` built every view of P26's base database (GDS, LEF, Liberty
+  at slow, typical and fast, netlist, SPEF per corner, SDC for `func` and `shift`), with its stand-alone SDC check
+  passing and its damaged copies failing; the ECO revision's views wait for that revision. Release 1.0 waits for
+  both revisions.
 * Mapping the gather derotator ahead of generic synthesis gained 0.48 ns unloaded in a trial, but its equivalence
   proof stayed undecided, so it is not in the flow (record R16).
 * The plan's cell figure (above).
