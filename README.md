@@ -131,9 +131,10 @@ Open:
   C-18). Shift-mode hold on the `csr_` inputs, which the flow SDC does not time on `clk_core` (C-17). Three clock
   pins at 151.9 ps at typical on extracted wires.
 * Clock tree: the project's clock check fails on P26's register skew, 0.369 ns at slow against 0.35 ns.
-* ECOs: both ECO stages route clean on P23 as a trial base, and ECO 1's patch is derived against P26's netlist
-  (206 cells); neither revision has been routed on P26, and no disturbance count, ECO sign-off or ECO scan flush has
-  run on P26. The quarter-bin Doppler clamp raises the model's worst residual Doppler error on the base accuracy
+* ECOs: both ECO stages route clean on P23 as a trial base. On P26, ECO 1 (368 cells after sizing, update path
+  -0.256 ns on placement estimates) routed to 0 violations, but its register copy joins a revision-register leaf
+  as its seventh sink, one over the bar; ECO 2 has not run on P26, and no disturbance count, ECO sign-off or ECO
+  scan flush has run on P26. The quarter-bin Doppler clamp raises the model's worst residual Doppler error on the base accuracy
   targets from 0.022 to 0.23 bin.
 * Hand-off views: `make handoff HANDOFF_REVISIONS=base` built every view of P26's base database (GDS, LEF, Liberty
   at slow, typical and fast, netlist, SPEF per corner, SDC for `func` and `shift`), with its stand-alone SDC check
