@@ -258,6 +258,12 @@ records R9 and R10, give the figures.
      - high
      - Open: a second extraction and repair round on the rerouted nets.
      - P26 sign-off (record R16).
+   * - C-19
+     - The ECO stage hangs ECO 1's register copy on the nearest leaf, ``clknet_leaf_184_clk_core_regs``, which
+       already has the 6 sinks that a revision-register leaf allows (P26: 7 after ECO 1).
+     - medium
+     - Open: the stage must choose among leaves with room under that bar.
+     - ECO 1 on P26 (record R16).
    * - R3-1
      - The 10 release registers have equal inputs; a flat synthesis merges them into one that drives every reset pin.
      - high
