@@ -10,6 +10,8 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set max_fanout 8
+# A new register is itself a revision register, so the leaf it joins stands near one and keeps to 6 sinks.
+set eco_leaf_limit 6
 set patch_file [open $::env(ECO_PATCH)]
 set patch [json::json2dict [read $patch_file]]
 close $patch_file
@@ -126,7 +128,7 @@ proc nearest_copy {root x y clock} {
     if {!$clock && ($least eq "" || [load_count $net] < [load_count $least])} {
       set least $net
     }
-    if {[load_count $net] >= $::max_fanout} {
+    if {[load_count $net] >= ($clock ? $::eco_leaf_limit : $::max_fanout)} {
       continue
     }
     # a leaf clocks registers only: no buffer, inverter or clock gate hangs on it
@@ -576,8 +578,8 @@ foreach inst $new_registers {
     }
   }
   puts "eco_stage: [$inst getName] clocked by leaf [$net getName], now $sinks sinks"
-  if {$sinks > $max_fanout} {
-    utl::error FLW 979 "leaf [$net getName] has $sinks sinks, over $max_fanout"
+  if {$sinks > $eco_leaf_limit} {
+    utl::error FLW 979 "leaf [$net getName] has $sinks sinks, over $eco_leaf_limit"
   }
 }
 
