@@ -128,8 +128,9 @@ Closure findings
 ----------------
 
 A reading of the first whole sign-off run (P18) and of the flow behind it found the classes C-1 to C-9. The reset
-and power grid changes that followed were read again against the requirements alone (R3-1 to R3-4). Runs,
-records R9 and R10, give the figures.
+and power grid changes that followed were read again against the requirements alone (R3-1 to R3-4), and so was
+the clock tree section of the plan after the changes of run P27 (R4-1 to R4-5). Runs, records R9, R10 and R17,
+give the figures.
 
 .. list-table::
    :header-rows: 1
@@ -250,20 +251,37 @@ records R9 and R10, give the figures.
        front-end registers are clocked 0.34 ns later through the test clock mux; the flow SDC times those ports on
        ``clk_csr`` only, so no stage repairs their hold (P26: -0.423 ns at slow, -0.228 ns at fast).
      - high
-     - Open: the flow SDC must give those ports their shift-mode budget on ``clk_core``.
-     - P26 sign-off (record R16).
+     - The flow SDC gives those ports 0.0 ns of hold against the mean ``clk_core`` arrival, as shift does, with
+       no setup relation on that clock.
+     - P27 sign-off (record R17).
    * - C-18
      - The route repair's reroute of 258 nets left the path from ``u_gather/read`` to the store banks' ``A_ADDR``
        at -0.296 ns, where the repair had read 0.00 ns on its estimates.
      - high
-     - Open: a second extraction and repair round on the rerouted nets.
-     - P26 sign-off (record R16).
+     - A route ECO stage after the route repair: two passes of extraction, sizing of the drivers on paths within
+       0.05 ns of failing to stronger cells of their family where the total negative slack falls, and a reroute
+       of their nets (on P26's database: -0.296 ns to -0.010 ns after one pass).
+     - P27 sign-off (record R17).
    * - C-19
      - The ECO stage hangs ECO 1's register copy on the nearest leaf, ``clknet_leaf_184_clk_core_regs``, which
        already has the 6 sinks that a revision-register leaf allows (P26: 7 after ECO 1).
      - medium
-     - Open: the stage must choose among leaves with room under that bar.
-     - ECO 1 on P26 (record R16).
+     - A new register joins only a leaf with fewer than 6 sinks, and the stage fails on a leaf past 6.
+     - ECO 1 on P26 again (record R17).
+   * - C-20
+     - The tree builder feeds six store-address leaves from the register tree over 1,000 to 1,450 um of wire
+       through a repeater (P26: ``clknet_leaf_3_clk_core_regs`` at 3.215 ns at slow, 0.23 ns after most leaves,
+       launching the ``u_gather/read`` path that missed setup; register skew 0.369 ns).
+     - high
+     - A leaf fed over more than 400 um moves to the nearest net of its branch within 400 um whose clock is
+       0.10 ns earlier, and early leaves get a second padding pass.
+     - P27 (record R17).
+   * - C-21
+     - One far-sink buffer sits between two groups of registers 500 um apart and drives both over long wires
+       (P26: 151.9 ps at typical on ``u_fft/u_peak/best_bin_q``).
+     - medium
+     - Far sinks are grouped within 200 um of one another, one buffer a group.
+     - P27 (record R17).
    * - R3-1
      - The 10 release registers have equal inputs; a flat synthesis merges them into one that drives every reset pin.
      - high
@@ -285,3 +303,36 @@ records R9 and R10, give the figures.
      - low
      - The release registers are named too.
      - Specification, sections "Reset" and "Scan and clock gating".
+   * - R4-1
+     - A step after the fanout split (leaf move, SRAM tap) adds a load to a net that already has 8.
+     - high
+     - Both steps take only nets with fewer than 8 loads, and the leaf move takes no net that drives registers,
+       so a leaf near the revision registers never gains a load.
+     - The clock check counts every load of every clock net (widest fanout 8 in P27).
+   * - R4-2
+     - The late store-address leaves have no net of their branch within 400 um, so the move rule cannot help them,
+       and a neighbouring leaf's register net would pass the 0.10 ns test with little gain.
+     - high
+     - The move takes any earlier buffered net of the branch that drives no register, which the far-sink and
+       gate nets near the store column provide.
+     - P27's tree (record R17): the late leaves moved 190 to 250 um.
+   * - R4-3
+     - A spread of 0.35 ns keeps a register within 0.175 ns of the mean only if the mean is centred; one port
+       register can lie 0.32 ns from it.
+     - medium
+     - The plan no longer derives the port window from the spread; the check holds the port registers within
+       0.30 ns of the mean apart.
+     - The clock check's port-register figure (P27, record R17).
+   * - R4-4
+     - Leaves are reserved near the revision registers by distance, not behind the gate whose enable the new
+       flop needs.
+     - medium
+     - None needed: the ECO stage hangs each new register on a leaf of its original register's own gate or root,
+       found through buffers only.
+     - ECO 1 on P26 (records R16 and R17).
+   * - R4-5
+     - No step holds a branch to 40 registers, so one pad ahead of a 512-register gate cannot even out its inside.
+     - medium
+     - None needed: the balance splits a branch of over 40 registers into its highest sub-branches of at most 40
+       and pads each.
+     - The clock check's spread on P27 (record R17).

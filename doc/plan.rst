@@ -159,17 +159,32 @@ Reset
 Clock tree
 ----------
 
-* ``clk_core`` enters at the south edge. The tree builder clusters at most 8 sinks a leaf (the kit's fanout limit
-  binds clock nets) with a buffer every 200 um on the trunk.
-* Leaves within 100 um of the step, estimate, result and status registers are split to at most 6 sinks after the
-  tree is built, so that each flop that a later revision adds joins a leaf of the frozen tree (review item DR-7).
-* Each SRAM clock pin is then moved up its own branch of the tree to the net whose arrival lies nearest 0.8 ns
-  ahead of the mean register arrival at the slow corner. Read data (5.2 ns from the clock) gains that time, and
-  address and write data, which have over 2.5 ns to spare, give it up. The early clock also covers the macros'
-  0.39 ns input hold at the fast corner.
+* ``clk_core`` enters at the south edge. Before the tree is built, each clock gate moves to the centre of the
+  registers that it drives, each pair of SRAM clock pins gets a tap buffer of its own, and the free registers in
+  each store channel get a leaf at the channel's mouth.
+* The tree builder clusters at most 6 sinks a leaf within 100 um, and at most 8 gates within 200 um, with a buffer
+  every 200 um on the trunk. The kit's fanout limit of 8 binds every clock net.
+* After the tree is built, nets over 8 loads are split, and registers and gates more than 250 um from their
+  buffer get a buffer of their own for each group of such sinks within 200 um of one another.
+* Leaves within 100 um of the step, estimate, result and status registers are split to at most 6 sinks, so that
+  each flop that a later revision adds joins a leaf of the frozen tree (review item DR-7).
+* The tree builder's delay buffers come out. A leaf buffer fed over more than 400 um of wire then moves to the
+  nearest net of its branch, within 400 um, whose clock arrives at least 0.10 ns earlier (run P26: store-address
+  leaves 1,000 to 1,450 um from the register tree, 0.23 ns after most leaves at slow).
+* The branches (the registers behind each gate, behind the register tree's root or a channel leaf, at most 40
+  registers each) are timed at slow, and buffers ahead of each branch bring its mean arrival to that of the
+  latest. Leaves still more than 0.10 ns early get pads of their own.
+* Each SRAM tap hangs on the ungated net whose arrival puts its clock pins nearest 0.8 ns ahead of the mean
+  register arrival at the slow corner. Read data (5.2 ns from the clock) gains that time, and address and write
+  data give it up. The early clock also covers the macros' 0.39 ns input hold at the fast corner.
 * The constraints are read again once the tree is built, so that port budgets count from the mean register
   arrival, and timing is repaired at both corners.
 * ``clk_csr`` has its own small tree behind the test clock mux.
+* The project's clock check holds the spread of register arrivals at slow to 0.35 ns on placement estimates, a
+  figure of the tree's balance. The port registers are held within 0.30 ns of the mean arrival apart, as
+  sign-off holds them, since a spread within 0.35 ns still lets one register lie 0.32 ns from a mean that the
+  bulk of the registers sets. The check also holds the SRAM lead to 0.6 to 1.0 ns, every clock net to 8 loads,
+  leaves to 8 sinks (6 near the revision registers) and clock-pin slew at typical to 150 ps.
 
 Power
 -----

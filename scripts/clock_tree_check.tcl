@@ -12,9 +12,9 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
 set lead_range {0.6 1.0}
-# register skew budget at slow: sign-off holds port registers within 0.30 ns of the mean; a spread of 0.35 ns
-# about the mean keeps every register within 0.175 ns of it, which leaves 0.125 ns for the change from placement
-# estimates to extracted wires
+# register skew at slow: the spread of every register's arrival, a figure of the tree's balance; the port
+# registers are held to sign-off's 0.30 ns from the mean apart, since one register can lie near the edge of a
+# spread that the bulk of the registers centres elsewhere
 set skew_limit_ns 0.35
 set fanout_limit 8
 set slew_limit_ns 0.150
