@@ -11,10 +11,14 @@ unset_case_analysis [get_ports test_mode]
 set_false_path -from [get_ports test_mode]
 
 # register port
-# Behind the free test mux the register block also runs on clk_core, where its port budgets, set against
-# clk_csr (and against the 40 ns clock in shift), do not apply.
-set_false_path -from [get_ports {csr_req csr_we csr_addr[*] csr_wdata[*]}] -to [get_clocks clk_core]
-set_false_path -from [get_clocks clk_core] -to [get_ports {csr_ack csr_rdata[*]}]
+# Behind the free test mux the register block also runs on clk_core. In shift its ports have 0.0 ns of hold
+# against the mean clk_core arrival, and the front end's clock reaches it later through the mux and its gate
+# (run P26: -0.42 ns at slow), so that hold budget is given here on clk_core. Setup keeps the clk_csr budgets,
+# since shift's 10.0 ns of 40.0 ns cannot be written against the functional period.
+set_input_delay {*}$core_outside -min 0.0 -add_delay $csr_inputs
+set_output_delay {*}$core_outside -min 0.0 -add_delay $csr_outputs
+set_false_path -setup -from $csr_inputs -to [get_clocks clk_core]
+set_false_path -setup -from [get_clocks clk_core] -to $csr_outputs
 
 # shift-only paths
 # scan_en and rst_n through the reset bypass switch in shift alone, where clk_core runs at 40.0 ns and every port has
