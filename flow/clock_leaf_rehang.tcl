@@ -25,7 +25,8 @@ proc ::rehang_loads {net} {
   return [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
 }
 
-# a buffer of the tree builder whose loads are all register clock pins
+# a buffer of the tree builder whose loads are all register clock pins, besides the tree builder's dummy loads
+# (cells whose output is left open, clkload57 on a store-address leaf in run P27)
 proc ::rehang_is_leaf {inst} {
   if {![rehang_is_buffer $inst] || [string match clock_* [$inst getName]]} {
     return 0
@@ -34,13 +35,24 @@ proc ::rehang_is_leaf {inst} {
   if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
     return 0
   }
-  set loads [rehang_loads $output]
-  foreach iterm $loads {
-    if {![regexp {^sg13g2_s?df} [[[$iterm getInst] getMaster] getName]]} {
+  set registers 0
+  foreach iterm [rehang_loads $output] {
+    set load [$iterm getInst]
+    if {[regexp {^sg13g2_s?df} [[$load getMaster] getName]]} {
+      incr registers
+      continue
+    }
+    set open 1
+    foreach pin [$load getITerms] {
+      if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+        set open 0
+      }
+    }
+    if {!$open} {
       return 0
     }
   }
-  return [expr {[llength $loads] > 0}]
+  return [expr {$registers > 0}]
 }
 
 # the first driver above a net that is not a buffer (a clock gate, the test clock mux) or the clock port

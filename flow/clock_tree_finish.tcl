@@ -16,6 +16,9 @@ source $::env(FLOW_SCRIPTS)/clock_leaf_rehang.tcl
 estimate_parasitics -placement
 source $::env(FLOW_SCRIPTS)/clock_tree_balance.tcl
 source $::env(FLOW_SCRIPTS)/clock_sram_hang.tcl
+# A second pass pads the leaves that the first left early: a leaf moved by flow/clock_leaf_rehang.tcl came out
+# 0.27 ns early after one (run P27's first tree).
+balance_leaves [ord::get_db_block]
 balance_leaves [ord::get_db_block]
 global_connect
 detailed_placement
