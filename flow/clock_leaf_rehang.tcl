@@ -134,6 +134,7 @@ proc ::rehang_arrival {iterm} {
 # within 400 um, so that the leaf can only come out early, which the branch passes then pad.
 set moved 0
 set removed 0
+set removed_nets {}
 foreach leaf $leaves {
   set feed [rehang_feed $leaf]
   if {$feed <= $long} {
@@ -145,7 +146,7 @@ foreach leaf $leaves {
   set best ""
   set best_distance $long
   foreach net [expr {[dict exists $parents $head] ? [dict get $parents $head] : {}}] {
-    if {$net eq $old || [llength [rehang_loads $net]] >= $fanout_limit} {
+    if {$net eq $old || $net in $removed_nets || [llength [rehang_loads $net]] >= $fanout_limit} {
       continue
     }
     set driver [rehang_driver $net]
@@ -177,6 +178,7 @@ foreach leaf $leaves {
     set inst [$driver getInst]
     set above [[$inst findITerm A] getNet]
     odb::dbInst_destroy $inst
+    lappend removed_nets $net
     odb::dbNet_destroy $net
     incr removed
     set net $above
