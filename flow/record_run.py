@@ -16,6 +16,7 @@ STAGE_LOGS = {
     "global-route": ["5_1_grt.json"],
     "route": ["5_2_route.json"],
     "route-repair": [],
+    "route-eco": [],
     "finish": ["6_report.json"],
 }
 
@@ -29,6 +30,7 @@ STAGE_TEXT_LOGS = {
     "global-route": ["5_1_grt.log"],
     "route": ["5_2_route.log", "5_3_fillcell.log"],
     "route-repair": ["5_4_route_extract.log", "5_4_route_repair.log"],
+    "route-eco": ["5_5_route_eco_*.log"],
     "finish": ["6_*.log"],
 }
 FORBIDDEN = ["EST-0027"]

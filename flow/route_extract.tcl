@@ -1,8 +1,8 @@
 # parasitics of the routed database for the repair that follows, in a session of its own because the extractor
 # rewrites the wires' encoding, which the detailed router then reads as diagonal segments (DRT-1010); reads
-# 5_3_fillcell.odb, writes 5_4_route_repair_slow.spef and 5_4_route_repair_fast.spef
+# EXTRACT_ODB, writes EXTRACT_STEM_slow.spef and EXTRACT_STEM_fast.spef
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_1_grt.sdc
+load_design $::env(EXTRACT_ODB) 5_1_grt.sdc
 
 # The cut resistances are the technology LEF's; the platform's estimate settings must not reach the extraction.
 # The extraction rules are nominal, so the slow corner takes 1.12 times their capacitance and the fast corner 0.88;
@@ -14,6 +14,6 @@ foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 adjust_rc -cc_factor 1.12 -gndc_factor 1.12
-write_spef $::env(RESULTS_DIR)/5_4_route_repair_slow.spef
+write_spef $::env(RESULTS_DIR)/$::env(EXTRACT_STEM)_slow.spef
 adjust_rc -cc_factor 0.88 -gndc_factor 0.88
-write_spef $::env(RESULTS_DIR)/5_4_route_repair_fast.spef
+write_spef $::env(RESULTS_DIR)/$::env(EXTRACT_STEM)_fast.spef

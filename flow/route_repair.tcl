@@ -179,71 +179,8 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Only new and resized cells move: every other cell is locked while they are legalized.
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  } else {
-    lappend touched $inst
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]} {
-    $inst setPlacementStatus [lindex [dict get $before $name] 2]
-  }
-}
-puts "route_repair: [llength $touched] cells added or resized"
-
-# nets to reroute: the shorted and rewired ones, and every net on a touched or moved cell
+# legalization of the touched cells, reroute, antennas and fill
 set reroute $shorted
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] &&
-      [lindex [dict get $before $name] 1] eq [$inst getLocation]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $net ni $reroute} {
-      lappend reroute $net
-    }
-  }
-}
-foreach net $reroute {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "route_repair: [llength $reroute] nets to reroute"
-global_route -end_incremental
-foreach obstruction $obstructions {
-  odb::dbObstruction_destroy $obstruction
-}
-source $::env(FLOW_SCRIPTS)/open_memory_interiors.tcl
-
-# detailed route, antennas, fill
-set_routing_layers -signal Metal2-Metal5
-set_propagated_clock [all_clocks]
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_route_repair_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1]
-detailed_route {*}$route_args
-set rounds 0
-while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-  repair_antennas
-  detailed_route {*}$route_args
-  incr rounds
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_route_repair_antennas.log
-if {![design_is_routed]} {
-  utl::error FLW 963 "the design has unrouted nets"
-}
+set route_stem 5_4_route_repair
+source $::env(FLOW_SCRIPTS)/reroute_touched.tcl
 orfs_write_db $::env(RESULTS_DIR)/5_4_route_repair.odb
