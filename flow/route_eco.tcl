@@ -1,10 +1,29 @@
 # the last setup violations, sized away on the extracted parasitics of the repaired route: on each path within 0.05
 # ns of failing, one driver a round takes a stronger cell of its family, until no change helps; the resized cells
-# are then legalized and their nets routed again; reads ROUTE_ECO_FROM and the parasitics ROUTE_ECO_STEM_slow.spef
-# and ROUTE_ECO_STEM_fast.spef extracted from it, writes ROUTE_ECO_STEM.odb
+# are then legalized and their nets routed again. On a functional ECO's database only the cells that
+# ROUTE_ECO_CELLS lists (the ECO stage's own) may change, since every other cell is frozen. Reads ROUTE_ECO_FROM
+# with ROUTE_ECO_SDC (5_1_grt.sdc when unset) and the parasitics ROUTE_ECO_STEM_slow.spef and
+# ROUTE_ECO_STEM_fast.spef extracted from it, writes ROUTE_ECO_STEM.odb
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(ROUTE_ECO_FROM) 5_1_grt.sdc
+load_design $::env(ROUTE_ECO_FROM) [expr {[info exists ::env(ROUTE_ECO_SDC)] ? $::env(ROUTE_ECO_SDC) : "5_1_grt.sdc"}]
 set stem $::env(ROUTE_ECO_STEM)
+
+set allowed {}
+if {[info exists ::env(ROUTE_ECO_CELLS)]} {
+  set cell_file [open $::env(ROUTE_ECO_CELLS)]
+  while {[gets $cell_file line] >= 0} {
+    if {[regexp {^(\S+) \S+$} $line -> name]} {
+      dict set allowed $name 1
+    } elseif {$line ne ""} {
+      utl::error FLW 996 "unparsed line in $::env(ROUTE_ECO_CELLS): $line"
+    }
+  }
+  close $cell_file
+  if {![dict size $allowed]} {
+    utl::error FLW 997 "$::env(ROUTE_ECO_CELLS) lists no cell"
+  }
+  utl::info FLW 998 "route_eco: only the [dict size $allowed] cells of $::env(ROUTE_ECO_CELLS) may change"
+}
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 
 set block [ord::get_db_block]
@@ -65,6 +84,9 @@ for {set round 0} {$round < 20} {incr round} {
         continue
       }
       set name [get_full_name [$pin instance]]
+      if {[dict size $allowed] && ![dict exists $allowed $name]} {
+        continue
+      }
       set master [get_name [[$pin instance] cell]]
       set slew [get_property $pin slew_max]
       foreach stronger [stronger_cells $master] {

@@ -1,8 +1,8 @@
 # parasitics of the routed database for the repair that follows, in a session of its own because the extractor
 # rewrites the wires' encoding, which the detailed router then reads as diagonal segments (DRT-1010); reads
-# EXTRACT_ODB, writes EXTRACT_STEM_slow.spef and EXTRACT_STEM_fast.spef
+# EXTRACT_ODB with EXTRACT_SDC (5_1_grt.sdc when unset), writes EXTRACT_STEM_slow.spef and EXTRACT_STEM_fast.spef
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(EXTRACT_ODB) 5_1_grt.sdc
+load_design $::env(EXTRACT_ODB) [expr {[info exists ::env(EXTRACT_SDC)] ? $::env(EXTRACT_SDC) : "5_1_grt.sdc"}]
 
 # The cut resistances are the technology LEF's; the platform's estimate settings must not reach the extraction.
 # The extraction rules are nominal, so the slow corner takes 1.12 times their capacitance and the fast corner 0.88;
