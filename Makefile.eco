@@ -19,7 +19,8 @@ ECO_LIBERTY := $(KIT_LIBERTY)
 ECO_SIGNOFF ?= signoff/senna_doa_eco.toml
 ECO_SIGNOFF_OUT ?= build/signoff/senna_doa_eco
 ECO_STAGE_TCL := $(FLOW_ROOT)/eco/eco_stage.tcl
-ECO_STAGE_FILES := $(ECO_STAGE_TCL) $(FLOW_ROOT)/eco/eco_size.tcl
+ECO_STAGE_FILES := $(ECO_STAGE_TCL) $(FLOW_ROOT)/eco/eco_size.tcl \
+  $(addprefix $(FLOW_ROOT)/flow/,route_extract.tcl route_eco.tcl reroute_touched.tcl)
 
 .PHONY: eco-sources-1 eco-synth eco-patch eco-route eco-disturbance eco-disturbance-bad eco-prove eco-signoff eco-slack
 
@@ -58,8 +59,14 @@ $(ECO_WORK)/eco2.json: $(ECO_RESULTS_1)/6_final.v $(ECO_RESULTS_2)/1_2_yosys.v e
 	  --liberty $(ECO_LIBERTY) --prefix eco2 --patch $@.tmp --summary $(ECO_WORK)/eco2.txt
 	mv $@.tmp $@
 
-# the stage on its start database, then the flow's own finish (final report, extraction, 6_final.*) and GDS
+# the stage on its start database, two passes of the flow's route ECO on the stage's own cells (extracted
+# parasitics, flow/route_eco.tcl), then the flow's own finish (final report, extraction, 6_final.*) and GDS
 # $(1) variant, $(2) its results, $(3) start results, $(4) patch
+ECO_SIZE_PASS = EXTRACT_ODB=$(3) EXTRACT_STEM=$(4) EXTRACT_SDC=5_route.sdc \
+	  $(ECO_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(FLOW_ROOT)/flow/route_extract.tcl RUN_LOG_NAME_STEM=$(4)_extract && \
+	ROUTE_ECO_FROM=$(3) ROUTE_ECO_STEM=$(4) ROUTE_ECO_SDC=5_route.sdc ROUTE_ECO_CELLS=$(2)/eco_cells.txt \
+	  $(ECO_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(FLOW_ROOT)/flow/route_eco.tcl RUN_LOG_NAME_STEM=$(4)
+
 define ECO_ROUTE
 	mkdir -p $(2)
 	ln -sf $(3)/6_final.odb $(2)/5_0_eco_start.odb
@@ -68,6 +75,9 @@ define ECO_ROUTE
 	  ECO_CELLS=$(2)/eco_cells.txt \
 	  $(ECO_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(ECO_STAGE_TCL) RUN_LOG_NAME_STEM=5_eco_stage
 	cp $(3)/6_final.sdc $(2)/5_route.sdc
+	$(call ECO_SIZE_PASS,$(1),$(2),5_route.odb,5_5_route_eco_1)
+	$(call ECO_SIZE_PASS,$(1),$(2),5_5_route_eco_1.odb,5_5_route_eco_2)
+	cp $(2)/5_5_route_eco_2.odb $(2)/5_route.odb
 	$(ECO_ORFS) FLOW_VARIANT=$(1) do-finish
 endef
 

@@ -325,7 +325,21 @@ foreach port [dict get $patch ports] {
   set net [signal_net [dict get $port net] $x $y 0]
   if {$old ne "NULL"} {
     $bterm disconnect
-    lappend touched $old
+    # The old net keeps the port's name in the netlist, so its driver (the base's tie cell) would drive the port
+    # beside the new net (ECO 2 on P26: res_data[7], drivers that fight). Once it has no load, the net goes and
+    # its driver stays in place, unconnected, since the base's cells are frozen.
+    set loads [llength [$old getBTerms]]
+    foreach iterm [$old getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads} {
+      lappend touched $old
+    } else {
+      puts "eco_stage: [$old getName] has no load left after the port moved and is removed"
+      odb::dbNet_destroy $old
+    }
   }
   $bterm connect $net
   lappend touched $net
