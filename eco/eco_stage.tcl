@@ -315,7 +315,23 @@ foreach rewire [dict get $patch rewires] {
   lassign [center $inst] x y
   connect_pin $inst [dict get $rewire pin] [signal_net [dict get $rewire net] $x $y 0]
 }
+# output buffers of the base's ports, as the flow's port buffering made them
+set port_buffer_master ""
+foreach bterm [$block getBTerms] {
+  set port_net [$bterm getNet]
+  if {$port_buffer_master ne "" || [$bterm getIoType] ne "OUTPUT" || $port_net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal] && [string match output* [[$iterm getInst] getName]]} {
+      set port_buffer_master [[[$iterm getInst] getMaster] getName]
+    }
+  }
+}
 foreach port [dict get $patch ports] {
+  if {$port_buffer_master eq ""} {
+    utl::error FLW 999 "no output buffer of the base found to copy for port [dict get $port port]"
+  }
   set bterm [$block findBTerm [dict get $port port]]
   if {$bterm eq "NULL"} {
     utl::error FLW 976 "port [dict get $port port] is missing"
@@ -341,8 +357,21 @@ foreach port [dict get $patch ports] {
       odb::dbNet_destroy $old
     }
   }
-  $bterm connect $net
-  lappend touched $net
+  # a port meets logic through a buffer only, as the base's ports do (ECO 2 on P26: res_data[7] on the flag
+  # register's net failed sign-off's port buffer rule)
+  set port_buffer [odb::dbInst_create $block [$db findMaster $port_buffer_master] ${prefix}_port_[llength $new_cells]]
+  set port_net [odb::dbNet_create $block ${prefix}_port_net_[llength $new_cells]]
+  [$port_buffer findITerm A] connect $net
+  [$port_buffer findITerm X] connect $port_net
+  $bterm connect $port_net
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set pin_x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - 10000)}]
+  set pin_y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - 10000)}]
+  $port_buffer setLocation $pin_x $pin_y
+  $port_buffer setPlacementStatus PLACED
+  lappend new_cells $port_buffer
+  lappend touched $net $port_net
 }
 puts "eco_stage: [llength $new_cells] cells created, [llength $touched] nets touched"
 puts "eco_stage: [llength $::over_fanout] nets past $max_fanout loads: [lmap net $::over_fanout {$net getName}]"
