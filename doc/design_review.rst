@@ -253,14 +253,16 @@ give the figures.
      - high
      - The flow SDC gives those ports 0.0 ns of hold against the mean ``clk_core`` arrival, as shift does, with
        no setup relation on that clock.
-     - P27 sign-off (record R17).
+     - P27 sign-off: shift-mode hold passes at every corner (record R17).
    * - C-18
      - The route repair's reroute of 258 nets left the path from ``u_gather/read`` to the store banks' ``A_ADDR``
        at -0.296 ns, where the repair had read 0.00 ns on its estimates.
      - high
      - A route ECO stage after the route repair: two passes of extraction, sizing of the drivers on paths within
        0.05 ns of failing to stronger cells of their family where the total negative slack falls, and a reroute
-       of their nets (on P26's database: -0.296 ns to -0.010 ns after one pass).
+       of their nets (on P26's database: -0.296 ns to +0.006 ns after two passes). Open on P27: the reroute of
+       the first pass's cells took -0.06 ns to -0.09 ns, and the gather derotator's product path stays at
+       -0.072 ns.
      - P27 sign-off (record R17).
    * - C-19
      - The ECO stage hangs ECO 1's register copy on the nearest leaf, ``clknet_leaf_184_clk_core_regs``, which
@@ -275,13 +277,20 @@ give the figures.
      - high
      - A leaf fed over more than 400 um moves to the nearest net of its branch within 400 um whose clock is
        0.10 ns earlier, and early leaves get a second padding pass.
-     - P27 (record R17).
+     - P27: three leaves moved 149 to 212 um; register skew 0.296 ns at slow on the routed database, and the
+       clock check passes at every corner (record R17).
    * - C-21
      - One far-sink buffer sits between two groups of registers 500 um apart and drives both over long wires
        (P26: 151.9 ps at typical on ``u_fft/u_peak/best_bin_q``).
      - medium
      - Far sinks are grouped within 200 um of one another, one buffer a group.
-     - P27 (record R17).
+     - P27 sign-off: clock-pin slew passes (record R17).
+   * - C-22
+     - A ``sg13g2_nand4_1`` drives 147 fF of extracted wire, 2.62 ns of slew at slow against 2.507 ns
+       (P27: ``u_fft/twiddle_index[4]``); the route repair sizes up drivers over their capacitance limit only.
+     - medium
+     - Open: drivers over their slew limit on the extracted wires must be sized up too.
+     - P27 sign-off (record R17).
    * - R3-1
      - The 10 release registers have equal inputs; a flat synthesis merges them into one that drives every reset pin.
      - high
@@ -315,7 +324,7 @@ give the figures.
      - high
      - The move takes any earlier buffered net of the branch that drives no register, which the far-sink and
        gate nets near the store column provide.
-     - P27's tree (record R17): the late leaves moved 190 to 250 um.
+     - P27's tree (record R17): the three late leaves moved 149 to 212 um.
    * - R4-3
      - A spread of 0.35 ns keeps a register within 0.175 ns of the mean only if the mean is centred; one port
        register can lie 0.32 ns from it.

@@ -8,28 +8,28 @@ iterations.
 
 ![routed design](doc/images/routed.png)
 
-The picture shows run P26 after detailed routing and the repair stage (the flow's final routing view, halved):
-store column in the north-west with its four channels, FFT banks under the closed north-east notch with table A
-under FFT bank 1, table B in the south-east corner.
+The picture shows run P27 after detailed routing, the route repair and the route ECO stage (the flow's final
+routing view, halved): store column in the north-west with its four channels, FFT banks under the closed
+north-east notch with table A under FFT bank 1, table B in the south-east corner.
 
-**State: not signed off.** The last whole sign-off run, `signoff run signoff/senna_doa.toml -j 8 --record` on run
-P26 (flow and sign-off at commit `cb995a2`, whose tree the merge `23a1d3e` keeps), ended in **SIGNOFF FAIL** with
-two open checks, each in `signoff/pending`: slack (setup -0.296 ns at slow on 10 of 15,354 endpoints, from
-`u_gather/read` to the store banks' addresses, and shift-mode hold -0.42 ns on the register port's `csr_` inputs)
-and clocks (3 clock pins at 151.9 ps against 150 ps at typical). Crossings and capacitance, which failed on P23,
-now pass, as do routing (0 violations), LVS, antennas, static drop, equivalence, functional hold, recovery, the
-bench and mutants. The flow's own final timing read the same -0.296 ns. The project's clock check on P26's tree
-fails on register skew (0.369 ns at slow against 0.35 ns); the scan flush passes on P26's routed netlist. Runs,
-record R16, gives the causes.
+**State: not signed off.** The last whole sign-off run, `signoff run signoff/senna_doa.toml -j 10 --record` on run
+P27 (flow and sign-off at commit `5785cf6`, merged into main), ended in **SIGNOFF FAIL** with two misses, each in
+`signoff/pending`: slack (setup -0.072 ns at slow on 1 of 15,354 endpoints, in the gather derotator's product
+path) and electrical (slew 2.62 ns against 2.507 ns on one net of the beam unit, 3 pins). Shift-mode hold on the
+register port and the clock-pin slew, which failed on P26, now pass, as do routing (0 violations), equivalence,
+functional hold, recovery, the bench and mutants. The flow's own final timing read the same -0.072 ns. The
+project's clock check passes at every corner on P27's routed database (register skew 0.296 ns at slow), and the
+scan flush passes on its netlist. Runs, record R17, gives the causes.
 
-Both ECO stages route clean on a trial base (P23: ECO 1 with 369 cells, then ECO 2 with 46 cells and its two
-registers, 0 violations each), but neither ECO revision has been built on P26 or signed off, so there is no
-release 1.0.
+Both ECO revisions route clean on P26 as a trial base (ECO 1: 384 instances, 0.441%; ECO 2: 59 instances,
+0.067%), but ECO 1's update path misses setup (-0.66 ns after the route ECO's sizing of its own cells), and
+neither revision has been signed off, so there is no release 1.0.
 
 ## Targets and results
 
-RTL of commit `39af4ea` (frozen). Rows that name P26 are from its whole sign-off run (flow and sign-off at
-`cb995a2`, 8 threads, `runs/reports/signoff_p26.txt`); rows that name P23 from the run before it (flow of
+RTL of commit `39af4ea` (frozen). Rows that name P27 are from its whole sign-off run (flow and sign-off at
+`5785cf6`, 8 threads for the flow, `runs/reports/signoff_p27.txt`); rows that name P26 from the run before it
+(flow and sign-off at `cb995a2`, `runs/reports/signoff_p26.txt`); rows that name P23 from the run before it (flow of
 `44d44c2`, sign-off at `e63be4c`, `runs/reports/signoff_p23.txt`); rows that name P18 are from the earlier run (flow of `817f949`, 8 threads,
 `runs/reports/signoff_p18.txt`); bench, coverage and mutants from the same run.
 
@@ -45,15 +45,15 @@ RTL of commit `39af4ea` (frozen). Rows that name P26 are from its whole sign-off
 | utilization over the L | 45% at the start | 44.70% (scan-mapped cells plus macros over the L core) | P12, `scripts/check_utilization.py` |
 | outline | L, notch 40% x 45% | frozen: die 2,390 x 2,390 um, notch x 1,434 to 2,390 um, y 1,314.5 to 2,390 um | synthesis of P4 |
 | store channels | at least 26 um of rows (DR-5) | 86.9 um in 110 um channels | P22, `scripts/check_channels.py` |
-| global routing | no overflow | 0 | P23, P25, P26 |
-| scan | 8 chains within 1%, flushed | 8 chains of 899 or 900 flops (0.11% apart); all flush in simulation of the routed netlist | P26, `make scan-flush` |
-| clock tree | leaves of 8, 6 near the revision registers, SRAM pins 0.6 to 1.0 ns early, register skew 0.35 ns at slow, clock pins 150 ps at typical | designed tree of P26: skew 0.369 ns at slow (fails), SRAM lead 0.791 ns, leaves of 7 at most and 6 near the revision registers, clock slew at most 146 ps on the flow's estimates; sign-off reads 151.9 ps on 3 pins at typical (fails) | P26, `make clock-check` and sign-off |
-| core clock | 7.30 ns at slow, hold at fast | setup -0.296 ns (10 of 15,354 endpoints); functional hold and recovery met; shift-mode hold -0.423 ns at slow, -0.228 ns at fast on `csr_` inputs | P26 sign-off |
+| global routing | no overflow | 0 | P23, P25, P26, P27 |
+| scan | 8 chains within 1%, flushed | 8 chains of 899 or 900 flops (0.11% apart); all flush in simulation of the routed netlist | P27, `make scan-flush` |
+| clock tree | leaves of 8, 6 near the revision registers, SRAM pins 0.6 to 1.0 ns early, register skew 0.35 ns at slow, clock pins 150 ps at typical | designed tree of P27 on the routed database: skew 0.296 ns at slow (0.273 typical, 0.289 fast), port registers within 0.141 ns of the mean, SRAM lead 0.780 ns, leaves of 7 at most and 6 near the revision registers, every clock net within 8 loads; sign-off's clock-pin slew passes | P27, `make clock-check` and sign-off |
+| core clock | 7.30 ns at slow, hold at fast | setup -0.072 ns (1 of 15,354 endpoints, `u_gather/qs_q[24]`); functional and shift-mode hold and recovery met | P27 sign-off |
 | port skew | sign-off bars | 0.25 ns (clk_core), 0.19 ns (clk_csr) at slow | P18 sign-off |
-| routing | Metal1 to Metal5, no violation | 0 violations, 4.60 m of wire, antennas 0 | P26 sign-off |
-| static drop | 3% per rail | 0.12% (VSS), 0.08% (VDD) on the workload's activity | P26 sign-off |
-| power | reported | 53.0 mW at typical, workload run | P26 sign-off |
-| DRC, LVS | clean | pass (LVS with the SRAMs as the kit's black boxes) | P26 sign-off |
+| routing | Metal1 to Metal5, no violation | 0 violations, 4.60 m of wire, antennas 0 | P27 sign-off |
+| static drop | 3% per rail | 0.12% (VSS), 0.08% (VDD) on the workload's activity | P27 sign-off |
+| power | reported | 53.1 mW at typical, workload run | P27 sign-off |
+| DRC, LVS | clean | pass (LVS with the SRAMs as the kit's black boxes) | P27 sign-off |
 
 `ROT_LANES` is 1. A second lane adds about 21,000 cells to the refiner and is not needed for throughput. The cell
 count is 2.2 times the plan's 31,000. Most of it is arithmetic that the specification fixes: the refiner's 22-bit
@@ -77,27 +77,30 @@ test, named in its commit. The outline that 45% utilization gave at freeze is fi
 
 ## Sign-off
 
-`signoff run signoff/senna_doa.toml -j 8 --record` on P26 (sign-off at commit `cb995a2`, both modes, slow,
-typical and fast) took 26 minutes and ended in SIGNOFF FAIL. `runs/reports/signoff_p26.txt` holds its result
-lines, and Runs, record R16, the causes.
+`signoff run signoff/senna_doa.toml -j 10 --record` on P27 (sign-off at commit `5785cf6`, both modes, slow,
+typical and fast) ended in SIGNOFF FAIL. `runs/reports/signoff_p27.txt` holds its result lines, and Runs, record
+R17, the causes.
 
-| result on P26 | checks |
+| result on P27 | checks |
 |---|---|
-| pass | lock, design, size, bench, structure, coverage, equiv, placement, parasitics, corners, antenna, grid, gatesim, constrained, exceptions, sdc, power, macros, ir, routing, mutants, rtl, lvs, drc |
-| open | slack (setup -0.296 ns on 10 endpoints; shift-mode hold on `csr_` inputs), clocks (3 pins at 151.9 ps) |
-| pass but for a pending row of P23 that P26 no longer needs (removed since) | crossings, electrical |
-| not applicable | frozen, rebuilt, levels, faults |
+| pass | lock, design, size, bench, coverage, structure, crossings, equiv, placement, parasitics, corners, gatesim, grid, antenna, mutants, macros, constrained, exceptions, power, sdc, routing, ir, rtl, lvs, drc, goals |
+| open | slack (setup -0.072 ns on 1 endpoint) |
+| fail | electrical (slew 2.62 ns on 3 pins of `u_fft/twiddle_index[4]`), clocks (only because the pending row of P26's clock-pin slew is no longer needed; removed since) |
+| not applicable | frozen, rebuilt, levels, faults, record |
 
-Every open item stands in `signoff/pending` with its figure. The project's own checks on P26: `make clock-check` on
-the routed database fails on register skew (0.369 ns at slow); `make scan-flush` passes; `make flow-checks` and
+Every open item stands in `signoff/pending` with its figure. The project's own checks on P27: `make clock-check` on
+the routed database passes at slow, typical and fast; `make scan-flush` passes; `make flow-checks` and
 `make x-check` pass in CI. The flow's final timing with sign-off's extraction conventions
-(`make -f Makefile.flow final-timing`) read -0.296 ns at slow and +0.017 ns hold at fast, equal to sign-off's setup
-figure.
+(`make -f Makefile.flow final-timing`) read -0.072 ns at slow and +0.031 ns hold at fast, equal to sign-off's
+setup figure.
 
-The repair stage on the routed database (`make -f Makefile.flow route-repair`, between `route` and `finish`)
-extracts parasitics in a session of its own, sizes up drivers over their capacitance limit on those wires, repairs
-slew, capacitance, fanout, setup and hold, and reroutes every touched net. On P26 it sized up 4 registers, added or
-resized 129 cells and rerouted 258 nets to 0 violations.
+Two stages work on the routed database, between `route` and `finish`. The route repair
+(`make -f Makefile.flow route-repair`) extracts parasitics in a session of its own, sizes up drivers over their
+capacitance limit on those wires, repairs slew, capacitance, fanout, setup and hold, and reroutes every touched net
+(P27: 120 cells, 243 nets). The route ECO (`make -f Makefile.flow route-eco`) then runs two passes of extraction,
+sizing of the drivers on failing paths to stronger cells where that lowers the total negative slack, and a
+reroute of their nets (P27: 7 and 9 cells). On P27 it did not gain: the first pass's reroute moved the worst slack
+from -0.06 ns to -0.09 ns, and the second brought it to -0.072 ns.
 
 ## What is closed and what is open
 
@@ -112,10 +115,10 @@ Closed:
 * Constraints for modes `func` and `shift`; the flow SDC bounds `scan_en` and the reset bypass by the shift budget.
 * Flow to GDS as scripted stages, each redone only when its inputs' content changes: floorplan, scan, placement,
   clock tree with the SRAM branch, the split leaves near the revision registers and the clock buffers moved out of
-  the store channels, global routing, detailed routing with antenna repair, repair on the routed database, fill,
-  GDS.
+  the store channels, far-fed leaves moved to nearer parents, global routing, detailed routing with antenna
+  repair, repair and sizing on the routed database, fill, GDS.
 * Whole sign-off runs on detail-routed databases in both modes (P23 with four misses, P26 with two open checks,
-  both SIGNOFF FAIL, above).
+  P27 with two, all SIGNOFF FAIL, above).
 * Global routing of the store column (Runs, records R6 to R8): Metal5 over the SRAMs counted by the router, SRAM pin
   rows on the routing tracks, the pair cells kept in their channels, buffers at the channel mouths for nets and
   clock wires that leave a channel, a 420 um FFT band, table A beside refine. Overflow 28 (24,592 in P10).
@@ -126,22 +129,24 @@ Closed:
 
 Open:
 
-* Sign-off of the base: P26's misses in `signoff/pending`. Setup -0.296 ns on the path from `u_gather/read` to the
-  store banks' addresses, which the route repair's reroute left after its own estimate read 0.00 ns (review row
-  C-18). Shift-mode hold on the `csr_` inputs, which the flow SDC does not time on `clk_core` (C-17). Three clock
-  pins at 151.9 ps at typical on extracted wires.
-* Clock tree: the project's clock check fails on P26's register skew, 0.369 ns at slow against 0.35 ns.
-* ECOs: both ECO stages route clean on P23 as a trial base. On P26, ECO 1 (368 cells after sizing, update path
-  -0.256 ns on placement estimates) routed to 0 violations, but its register copy joins a revision-register leaf
-  as its seventh sink, one over the bar; ECO 2 has not run on P26, and no disturbance count, ECO sign-off or ECO
-  scan flush has run on P26. The quarter-bin Doppler clamp raises the model's worst residual Doppler error on the base accuracy
-  targets from 0.022 to 0.23 bin.
-* Hand-off views: `make handoff HANDOFF_REVISIONS=base` built every view of P26's base database (GDS, LEF, Liberty
-  at slow, typical and fast, netlist, SPEF per corner, SDC for `func` and `shift`), with its stand-alone SDC check
-  passing and its damaged copies failing; the ECO revision's views wait for that revision. Release 1.0 waits for
-  both revisions.
+* Sign-off of the base: P27's misses in `signoff/pending`. Setup -0.072 ns on `u_gather/s_q[2]` to
+  `u_gather/qs_q[24]`, the gather derotator's product, which sizing on the routed database cannot close (review
+  row C-18). Slew 2.62 ns on `u_fft/twiddle_index[4]`, a `sg13g2_nand4_1` on 147 fF of extracted wire, which the
+  route repair does not size up, since it looks at capacitance only (C-22).
 * Mapping the gather derotator ahead of generic synthesis gained 0.48 ns unloaded in a trial, but its equivalence
   proof stayed undecided, so it is not in the flow (record R16).
+* ECOs: both revisions route clean on P26 as a trial base, with the disturbance check passing (ECO 1: 384
+  instances, 0.441%; ECO 2: 59, 0.067%). ECO 1's update path misses setup: -0.79 ns at slow in a sign-off run of
+  the first revision, -0.66 ns on the flow's extraction after the route ECO sized ECO 1's own cells, since the
+  patch puts the Hessian test in front of the estimate adder. That first sign-off run also found two faults of the
+  ECO stage on ECO 2's flag bit, now fixed: the base's tie still drove `res_data[7]`, and the port had no output
+  buffer. No ECO revision has been signed off or built on P27, and its scan flush and hand-off views wait for
+  it. The quarter-bin Doppler clamp raises the model's worst residual Doppler error on the base accuracy targets
+  from 0.022 to 0.23 bin.
+* Hand-off views: `make handoff HANDOFF_REVISIONS=base` built every view of P26's base database (GDS, LEF, Liberty
+  at slow, typical and fast, netlist, SPEF per corner, SDC for `func` and `shift`), with its stand-alone SDC check
+  passing and its damaged copies failing; it has not run on P27. The ECO revision's views wait for that revision.
+  Release 1.0 waits for both revisions.
 * The plan's cell figure (above).
 * Mutant survivors that leave every port trace unchanged are listed with their reasoning in the run records (Runs,
   record R3).
