@@ -1,8 +1,9 @@
-# the last setup violations, sized away on the extracted parasitics of the repaired route: on each path within 0.05
-# ns of failing, one driver a round takes a stronger cell of its family, until no change helps; the resized cells
-# are then legalized and their nets routed again. On a functional ECO's database only the cells that
-# ROUTE_ECO_CELLS lists (the ECO stage's own) may change, since every other cell is frozen. Reads ROUTE_ECO_FROM
-# with ROUTE_ECO_SDC (5_1_grt.sdc when unset) and the parasitics ROUTE_ECO_STEM_slow.spef and
+# the last setup violations, sized away on the extracted parasitics of the repaired route: a repeater far from a weak
+# driver on a failing path moves to that driver; on each other path within 0.05 ns of failing, one driver a round
+# takes a stronger cell of its family, until no change helps; drivers over their slew or capacitance limit are sized
+# up or buffered; the changed cells are then legalized and their nets routed again. On a functional ECO's database
+# only the cells that ROUTE_ECO_CELLS lists (the ECO stage's own) may change, since every other cell is frozen. Reads
+# ROUTE_ECO_FROM with ROUTE_ECO_SDC (5_1_grt.sdc when unset) and the parasitics ROUTE_ECO_STEM_slow.spef and
 # ROUTE_ECO_STEM_fast.spef extracted from it, writes ROUTE_ECO_STEM.odb
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ROUTE_ECO_FROM) [expr {[info exists ::env(ROUTE_ECO_SDC)] ? $::env(ROUTE_ECO_SDC) : "5_1_grt.sdc"}]
@@ -27,20 +28,7 @@ if {[info exists ::env(ROUTE_ECO_CELLS)]} {
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 
 set block [ord::get_db_block]
-
-# Resizing keeps a net's extracted parasitics and changes only its pin capacitance, so no net is estimated here.
-read_spef -corner slow $::env(RESULTS_DIR)/${stem}_slow.spef
-read_spef -corner fast $::env(RESULTS_DIR)/${stem}_fast.spef
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-
-remove_fillers
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
-}
-global_route -start_incremental
+set db [ord::get_db]
 
 # the stronger cells of a driver's family, weakest first
 proc stronger_cells {master} {
@@ -56,7 +44,87 @@ proc stronger_cells {master} {
   return $cells
 }
 
+# Resizing keeps a net's extracted parasitics and changes only its pin capacitance, so no net is estimated here.
+read_spef -corner slow $::env(RESULTS_DIR)/${stem}_slow.spef
+read_spef -corner fast $::env(RESULTS_DIR)/${stem}_fast.spef
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+remove_fillers
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+global_route -start_incremental
+
+# A cell that is moved or added leaves its nets' extracted parasitics stale. Each such cell leaves the list of
+# cells as they were, which makes the reroute legalize it and route its nets again.
+set changed {}
+
+# repeaters far from a weak driver
+# On a path within 0.05 ns of failing, a buffer that is the only load of a weaker driver over 60 um away moves
+# beside that driver, so that the buffer drives the long wire. Run P27: u_gather/_09766_ (sg13g2_xnor2_1, which has
+# no stronger cell) drove 230 um of wire to u_gather/place28906 (sg13g2_buf_8) beside u_gather/qs_q[24], 0.575 ns
+# of the 7.30 ns on the last failing path.
+proc cell_strength {master} {
+  return [expr {[regexp {_(\d+)$} $master -> strength] ? $strength : 0}]
+}
+set ends [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.05]
+set path_drivers {}
+foreach end $ends {
+  foreach pin [[$end path] pins] {
+    if {[get_property $pin direction] eq "output" && [$pin instance] ne "NULL"} {
+      lappend path_drivers [get_full_name [$pin instance]]
+    }
+  }
+}
+set moved {}
+foreach driver_name [lsort -unique $path_drivers] {
+  set driver [$block findInst $driver_name]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set output ""
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output $iterm
+    }
+  }
+  set net [$output getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} {
+    continue
+  }
+  set input [lsearch -inline -not [$net getITerms] $output]
+  set buffer [$input getInst]
+  set buffer_name [$buffer getName]
+  set buffer_master [[$buffer getMaster] getName]
+  set driver_master [[$driver getMaster] getName]
+  if {$buffer in $moved || ![regexp {^sg13g2_buf_\d+$} $buffer_master] ||
+      [cell_strength $driver_master] >= [cell_strength $buffer_master]} {
+    continue
+  }
+  if {[dict size $allowed] && ![dict exists $allowed $buffer_name]} {
+    continue
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  lassign [$buffer getLocation] buffer_x buffer_y
+  set distance [expr {double(abs($driver_x - $buffer_x) + abs($driver_y - $buffer_y)) / [$block getDbUnitsPerMicron]}]
+  if {$distance <= 60.0} {
+    continue
+  }
+  $buffer setLocation [expr {$driver_x + [[$driver getMaster] getWidth]}] $driver_y
+  $buffer setPlacementStatus PLACED
+  lappend moved $buffer
+  lappend changed $buffer_name
+  utl::info FLW 989 [format "route_eco: %s (%s) moved %.0f um to its driver %s (%s)" \
+    $buffer_name $buffer_master $distance $driver_name $driver_master]
+}
+utl::info FLW 988 "route_eco: [llength $moved] repeaters moved to their drivers"
+set moved_names [lmap buffer $moved {$buffer getName}]
+
 # sizing rounds
+# Paths through a moved repeater are left alone, since their parasitics are stale.
 # The rounds run 0.05 ns inside the setup target, since the reroute of the resized cells moves the slack a little
 # (an added clock uncertainty, taken out again after them). On each failing path the drivers are tried from the
 # slowest output transition down, each at its stronger cells from the weakest, and the first change that lowers
@@ -79,6 +147,16 @@ for {set round 0} {$round < 20} {incr round} {
   set lists {}
   foreach end $ends {
     set candidates {}
+    set through_moved 0
+    foreach pin [[$end path] pins] {
+      if {[$pin instance] ne "NULL" && [get_full_name [$pin instance]] in $moved_names} {
+        set through_moved 1
+      }
+    }
+    if {$through_moved} {
+      lappend lists {}
+      continue
+    }
     foreach pin [[$end path] pins] {
       if {[get_property $pin direction] ne "output" || [$pin instance] eq "NULL"} {
         continue
@@ -135,10 +213,97 @@ utl::info FLW 995 "route_eco: [llength $resized] cells sized up"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# legalization of the resized cells, reroute, antennas and fill; with nothing resized, the fill goes back alone
-if {[llength $resized]} {
+# Sizing is done, so the parasitics that go stale below no longer matter.
+
+# drivers over their slew or capacitance limit on the extracted wires
+# A driver takes the next stronger cell of its family. One without (run P27: u_fft/_882_, sg13g2_nand4_1 on 147 fF of
+# u_fft/twiddle_index[4], slew 2.62 ns against 2.51 ns) gets an sg13g2_buf_8 beside it that takes over its loads.
+# Report lines name the violating pins, loads as well as drivers, and any other line stops the stage.
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set electrical_report [sta::redirect_string_end]
+set drivers {}
+foreach line [split $electrical_report "\n"] {
+  if {[regexp {^\s*$|^max slew$|^max capacitance$|^Pin\s+Limit\s+(Slew|Cap)\s+Slack\s*$|^-+$} $line]} {
+    continue
+  }
+  if {![regexp {^(\S+)/([^/\s]+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> inst_name pin_name]} {
+    utl::error FLW 987 "unparsed line in the slew and capacitance report: $line"
+  }
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
+  if {$inst eq "NULL" || [set iterm [$inst findITerm $pin_name]] eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
+    utl::error FLW 986 "pin $inst_name/$pin_name of the slew and capacitance report is not in the database"
+  }
+  set driver ""
+  foreach candidate [$net getITerms] {
+    if {[$candidate isOutputSignal]} {
+      set driver [$candidate getInst]
+    }
+  }
+  if {$driver eq ""} {
+    utl::error FLW 985 "[$net getName] of the slew and capacitance report has no cell driver"
+  }
+  if {$driver ni $drivers} {
+    lappend drivers $driver
+  }
+}
+set buffer_master [$db findMaster sg13g2_buf_8]
+foreach driver $drivers {
+  set name [$driver getName]
+  set master [[$driver getMaster] getName]
+  if {[dict size $allowed] && ![dict exists $allowed $name]} {
+    utl::warn FLW 984 "route_eco: $name is over its slew or capacitance limit, not a cell of $::env(ROUTE_ECO_CELLS)"
+    continue
+  }
+  set stronger [lindex [stronger_cells $master] 0]
+  if {$stronger ne ""} {
+    if {[replace_cell $name $stronger] != 1} {
+      utl::error FLW 994 "$name could not take $stronger"
+    }
+    lappend changed $name
+    utl::info FLW 983 "route_eco: $name from $master to $stronger for its extracted load"
+    continue
+  }
+  set output ""
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output $iterm
+    }
+  }
+  set net [$output getNet]
+  set index 0
+  while {[$block findInst electrical_buffer_$index] ne "NULL" || [$block findNet electrical_net_$index] ne "NULL"} {
+    incr index
+  }
+  set buffer [odb::dbInst_create $block $buffer_master electrical_buffer_$index]
+  set buffered [odb::dbNet_create $block electrical_net_$index]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $output} {
+      $iterm disconnect
+      $iterm connect $buffered
+      incr loads
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $buffered
+  lassign [$driver getLocation] driver_x driver_y
+  $buffer setLocation [expr {$driver_x + [[$driver getMaster] getWidth]}] $driver_y
+  $buffer setPlacementStatus PLACED
+  lappend changed [$buffer getName]
+  utl::info FLW 982 "route_eco: [$buffer getName] (sg13g2_buf_8) drives the $loads loads of $name ($master)"
+}
+utl::info FLW 981 "route_eco: [llength $drivers] drivers over their slew or capacitance limit"
+foreach name $changed {
+  dict unset before $name
+}
+
+# legalization of the changed cells, reroute, antennas and fill; with nothing changed, the fill goes back alone
+if {[llength $resized] || [llength $changed]} {
   set reroute {}
   set obstructions {}
   set route_stem $stem
