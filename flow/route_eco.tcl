@@ -231,9 +231,13 @@ foreach line [split $electrical_report "\n"] {
   if {![regexp {^(\S+)/([^/\s]+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> inst_name pin_name]} {
     utl::error FLW 987 "unparsed line in the slew and capacitance report: $line"
   }
+  # hierarchical names: the report may escape their brackets where the database does not, or the other way round
   set inst [$block findInst $inst_name]
   if {$inst eq "NULL"} {
     set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
   }
   if {$inst eq "NULL" || [set iterm [$inst findITerm $pin_name]] eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
     utl::error FLW 986 "pin $inst_name/$pin_name of the slew and capacitance report is not in the database"
