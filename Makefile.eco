@@ -35,6 +35,10 @@ $(ECO_SOURCE_1)/rtl/sd_newton.sv: $(wildcard $(ECO_RTL)/*.sv) eco/step_limit.pat
 	cp -r $(ECO_RTL) $(ECO_SOURCE_1)/rtl
 	patch -p1 -d $(ECO_SOURCE_1) --forward --batch --fuzz=0 --no-backup-if-mismatch < eco/step_limit.patch
 
+# ECO 2's sources: both patches on a fresh copy (eco/sources.mk)
+$(filter $(FLOW_ROOT)/$(ECO_SRC)/%,$(ECO_FILES_2)) &: $(wildcard $(ECO_RTL)/*.sv tb/*.sv) $(ECO_PATCHES) eco/design.json
+	$(MAKE) eco-sources
+
 # synthesis of each revision with the base's settings (flow/synthesis.mk), as its variant's 1_2_yosys.v
 eco-synth: $(ECO_RESULTS_1)/1_2_yosys.v $(ECO_RESULTS_2)/1_2_yosys.v
 

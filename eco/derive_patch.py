@@ -241,6 +241,7 @@ class Netlist:
                     if blackbox and pin not in CLOCK_PINS and pin not in SCAN_PINS:
                         self.sinks[f"d:{register_key(name)}:{pin}"] = bit
         self.through = {}
+        self.port_bits = {}
         self.cut_boundaries(module, boundaries)
         self.order = self.topological()
         self.copies = {}
@@ -288,9 +289,11 @@ class Netlist:
             if wire is None or len(wire["bits"]) != width:
                 continue
             for index, bit in enumerate(wire["bits"]):
+                label_bit = f"{instance}/{port}" + (f"[{index}]" if width > 1 else "")
+                # a port bit that synthesis tied to a constant or to another bit of the port gets no cut of its own
+                self.port_bits[f"{'hin' if direction == 'input' else 'hout'}:{label_bit}"] = bit
                 if not isinstance(bit, int):
                     continue
-                label_bit = f"{instance}/{port}" + (f"[{index}]" if width > 1 else "")
                 inside = [(cell, pin) for cell, pin in self.loads.get(bit, []) if cell.startswith(instance + "/")]
                 outside = [(cell, pin) for cell, pin in self.loads.get(bit, [])
                            if not cell.startswith(instance + "/")]
@@ -521,7 +524,9 @@ class Prover:
                     lines.append(f"(define-fun {prefix}n{out} () Bool {smt(tree, pin_names)})")
             stack.pop()
 
-    def equal(self, revised_bit, reference_bit, deep=False):
+    def equal(self, revised_bit, reference_bit, deep=False, through=()):
+        """With through (keys of changed cuts), each of those cuts carries its revised near side in both cones, as
+        it will once the patch rewires the cut's far side: the reference's own cells beyond it are then compared."""
         self.calls += 1
         lines = []
         free = set()
@@ -529,20 +534,49 @@ class Prover:
         revised_names = {}
         target = self.reference.canonical(reference_bit)
 
-        def reference_stop(bit):
-            bit = self.reference.canonical(bit)
-            if not deep and bit in self.matched and bit != target:
-                return f"r{bit}"
-            return None
-
         def revised_stop(bit):
             mapped = self.image.get(self.revised.canonical(bit))
             if mapped is not None and (not deep or self.reference_is_source(mapped)):
                 return f"r{mapped}"
             return None
 
+        carried = {}
+        if through:
+            merged = [key for key in self.reference.sources if key.startswith(("hin:", "hout:"))
+                      and key not in self.revised.sinks and key in self.revised.port_bits]
+            for key in list(through) + merged:
+                near = self.revised.sinks.get(key, self.revised.port_bits.get(key))
+                # a port bit that shares its net with another bit of the port finds that bit's cut on its near side
+                while isinstance(near, int) and self.revised.driver.get(near, ("",))[0] == "boundary":
+                    near = self.revised.through[near]
+                if not isinstance(near, int):
+                    carried[key] = "true" if near == "1" else "false"
+                    continue
+                self.cone(self.revised, near, "v", revised_stop, lines, revised_names, free)
+                carried[key] = revised_names[near]
+        near_free = set(free)
+
+        def cut_key(netlist, bit):
+            source = netlist.driver.get(bit)
+            return source[1] if source and source[0] == "boundary" and source[1] in carried else None
+
+        def reference_stop(bit):
+            bit = self.reference.canonical(bit)
+            if cut_key(self.reference, bit):
+                return carried[cut_key(self.reference, bit)]
+            if not deep and bit in self.matched and bit != target:
+                return f"r{bit}"
+            return None
+
+        def through_stop(bit):
+            if cut_key(self.revised, self.revised.canonical(bit)):
+                return carried[cut_key(self.revised, self.revised.canonical(bit))]
+            return revised_stop(bit)
+
         self.cone(self.reference, reference_bit, "r", reference_stop, lines, reference_names, free)
-        self.cone(self.revised, revised_bit, "v", revised_stop, lines, revised_names, free)
+        self.cone(self.revised, revised_bit, "v", through_stop if carried else revised_stop, lines, revised_names,
+                  free)
+        free -= set(carried.values()) - near_free
         declarations = [f"(declare-const {name} Bool)" for name in sorted(free)]
         query = "\n".join([f"(set-option :timeout {SAT_TIMEOUT_MS})", *declarations, *lines,
                            f"(assert (distinct {reference_names[reference_bit]} {revised_names[revised_bit]}))",
@@ -553,7 +587,7 @@ class Prover:
             self.proved += 1
             return True
         if verdict == "sat" and not deep:
-            return self.equal(revised_bit, reference_bit, deep=True)
+            return self.equal(revised_bit, reference_bit, deep=True, through=through)
         return False
 
     def reference_is_source(self, bit):
@@ -702,7 +736,13 @@ def compare_sinks(reference, revised, image, prover, values, reference_values, m
     netlist has is no such point: it joins the patch where a changed cone reads it, and is dead logic otherwise."""
     changed = []
     proved = 0
-    for key, bit in sorted(revised.sinks.items()):
+    carried = 0
+    cuts = []
+    # Module cuts come first. A point beyond a changed cut that differs may still be the reference's own logic fed
+    # by the cut's revised value, where synthesis of the revision has merely built it otherwise (run P28: the
+    # estimate adders' upper bits, whose clamped step inputs share their sign bits); such a point is not patched.
+    order = sorted(revised.sinks.items(), key=lambda item: (not item[0].startswith(("hin:", "hout:")), item[0]))
+    for key, bit in order:
         if key not in reference.sinks or any(re.fullmatch(pattern, key) for pattern in unchecked):
             continue
         reference_bit = reference.sinks[key]
@@ -710,14 +750,23 @@ def compare_sinks(reference, revised, image, prover, values, reference_values, m
             continue
         if image.get(revised.canonical(bit)) == reference.canonical(reference_bit):
             continue
+        cut = key.startswith(("hin:", "hout:"))
         if value_of(values, bit, mask) != value_of(reference_values, reference_bit, mask):
-            changed.append((key, "differs"))
+            why = "differs"
         elif isinstance(bit, int) and isinstance(reference_bit, int) and prover.equal(bit, reference_bit):
             image[revised.canonical(bit)] = reference.canonical(reference_bit)
             proved += 1
+            continue
         else:
-            changed.append((key, "unproved"))
-    return changed, proved
+            why = "unproved"
+        if (not cut and cuts and isinstance(bit, int) and isinstance(reference_bit, int)
+                and prover.equal(bit, reference_bit, through=cuts)):
+            carried += 1
+            continue
+        changed.append((key, why))
+        if cut:
+            cuts.append(key)
+    return changed, proved, carried
 
 
 def main():
@@ -758,8 +807,8 @@ def main():
         prover = Prover(reference, revised, image, work)
         unchecked = [r"out:" + pattern.replace("[", r"\[").replace("]", r"\]").replace("*", ".*")
                      for pattern in args.unchecked]
-        changed, proved_sinks = compare_sinks(reference, revised, image, prover, values, reference_values, mask,
-                                              unchecked)
+        changed, proved_sinks, carried_sinks = compare_sinks(reference, revised, image, prover, values,
+                                                             reference_values, mask, unchecked)
 
         patch = Patch(args.prefix, reference, revised, image, prover, values, reference_values, mask)
         patch.changed_keys = {key for key, why in changed}
@@ -804,7 +853,8 @@ def main():
         f"derive_patch: revised {args.revised}: {len(revised.cells)} cells",
         f"derive_patch: {len(image)} revised bits matched to the reference, {prover.proved} of them by proof "
         f"in {prover.calls} z3 calls, {patch.unproved} signature candidates not proved",
-        f"derive_patch: {len(changed)} compared points changed, {proved_sinks} proved equal beyond structure",
+        f"derive_patch: {len(changed)} compared points changed, {proved_sinks} proved equal beyond structure, "
+        f"{carried_sinks} proved equal through the changed module cuts",
     ]
     summary += [f"  copy {name} of {original} (same next state, clock and reset)"
                 for name, original in sorted(reference.copies.items())]

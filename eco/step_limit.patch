@@ -12,18 +12,19 @@ diff -ruN a/rtl/sd_newton.sv b/rtl/sd_newton.sv
    // control
    logic                     take;
    logic                     busy_q;
-@@ -183,6 +187,10 @@
+@@ -183,6 +187,11 @@
    logic signed [17:0]       step;
    logic signed [17:0]       step_u_q;
    logic signed [13:0]       step_d_q;
-+  logic signed [17:0]       chosen_u;
-+  logic signed [17:0]       chosen_d;
++  logic signed [17:0]       newton_u;
++  logic signed [13:0]       newton_d;
++  logic signed [13:0]       gradient_d;
 +  logic signed [17:0]       limited_u;
 +  logic signed [13:0]       limited_d;
    logic [5:0]               power_exponent;
    logic [5:0]               power_mantissa;
    result_t                  result_q;
-@@ -341,7 +349,7 @@
+@@ -341,7 +350,7 @@
      end
    end
  
@@ -32,7 +33,7 @@ diff -ruN a/rtl/sd_newton.sv b/rtl/sd_newton.sv
    sd_newton_estimate u_estimate (
      .clk(clk),
      .rst_n(rst_n),
-@@ -349,8 +357,8 @@
+@@ -349,8 +358,8 @@
      .start(take),
      .peak_bin(peak_bin),
      .update(update_q),
@@ -43,37 +44,46 @@ diff -ruN a/rtl/sd_newton.sv b/rtl/sd_newton.sv
      .u(estimate_u),
      .d(estimate_d)
    );
-@@ -659,6 +667,36 @@
+@@ -659,6 +668,45 @@
      end
    end
  
-+  // A singular step takes a quarter of the scaled gradient instead; in the solve's coordinates the same
-+  // fraction gives the whole gb as the Doppler step. singular_q holds the current iteration's decision from
-+  // its step load to the update and, with the gradient, until the result register loads.
++  // Each candidate step is clamped on its own, and singular_q picks one just ahead of the estimate adders, so that
++  // the pick adds one multiplexer to the update path. A singular step takes a quarter of the scaled gradient, which
++  // lies within the azimuth clamp, and in the solve's coordinates the same fraction gives the whole gb as the
++  // Doppler step. singular_q holds the current iteration's decision from its step load to the update and, with the
++  // gradient, until the result register loads.
 +  always_comb begin
-+    if (singular_q) begin
-+      chosen_u = ga >>> 2;
-+      chosen_d = gb;
++    if (step_u_q > LIMIT_U) begin
++      newton_u = LIMIT_U;
++    end else if (step_u_q < -LIMIT_U) begin
++      newton_u = -LIMIT_U;
 +    end else begin
-+      chosen_u = step_u_q;
-+      chosen_d = 18'(step_d_q);
++      newton_u = step_u_q;
++    end
++    if (18'(step_d_q) > LIMIT_D) begin
++      newton_d = 14'(LIMIT_D);
++    end else if (18'(step_d_q) < -LIMIT_D) begin
++      newton_d = 14'(-LIMIT_D);
++    end else begin
++      newton_d = step_d_q;
++    end
++    if (gb > LIMIT_D) begin
++      gradient_d = 14'(LIMIT_D);
++    end else if (gb < -LIMIT_D) begin
++      gradient_d = 14'(-LIMIT_D);
++    end else begin
++      gradient_d = 14'(gb);
 +    end
 +  end
 +
 +  always_comb begin
-+    if (chosen_u > LIMIT_U) begin
-+      limited_u = LIMIT_U;
-+    end else if (chosen_u < -LIMIT_U) begin
-+      limited_u = -LIMIT_U;
++    if (singular_q) begin
++      limited_u = ga >>> 2;
++      limited_d = gradient_d;
 +    end else begin
-+      limited_u = chosen_u;
-+    end
-+    if (chosen_d > LIMIT_D) begin
-+      limited_d = 14'(LIMIT_D);
-+    end else if (chosen_d < -LIMIT_D) begin
-+      limited_d = 14'(-LIMIT_D);
-+    end else begin
-+      limited_d = 14'(chosen_d);
++      limited_u = newton_u;
++      limited_d = newton_d;
 +    end
 +  end
 +
