@@ -260,10 +260,10 @@ give the figures.
      - high
      - A route ECO stage after the route repair: two passes of extraction, sizing of the drivers on paths within
        0.05 ns of failing to stronger cells of their family where the total negative slack falls, and a reroute
-       of their nets (on P26's database: -0.296 ns to +0.006 ns after two passes). Open on P27: the reroute of
-       the first pass's cells took -0.06 ns to -0.09 ns, and the gather derotator's product path stays at
-       -0.072 ns.
-     - P27 sign-off (record R17).
+       of their nets (on P26's database: -0.296 ns to +0.006 ns after two passes). On P27 the reroute of the
+       first pass's cells took -0.06 ns to -0.09 ns, and the gather derotator's product path stayed at
+       -0.072 ns; row C-23 gives its cause and fix.
+     - P27 sign-off (record R17); P28 (record R18).
    * - C-19
      - The ECO stage hangs ECO 1's register copy on the nearest leaf, ``clknet_leaf_184_clk_core_regs``, which
        already has the 6 sinks that a revision-register leaf allows (P26: 7 after ECO 1).
@@ -289,8 +289,30 @@ give the figures.
      - A ``sg13g2_nand4_1`` drives 147 fF of extracted wire, 2.62 ns of slew at slow against 2.507 ns
        (P27: ``u_fft/twiddle_index[4]``); the route repair sizes up drivers over their capacitance limit only.
      - medium
-     - Open: drivers over their slew limit on the extracted wires must be sized up too.
-     - P27 sign-off (record R17).
+     - The route ECO stage reads the slew and capacitance violators on its extracted wires. A driver takes the
+       next stronger cell of its family, and one without a stronger cell gets an ``sg13g2_buf_8`` beside it that
+       takes over its loads (P28: ``electrical_buffer_0`` for ``u_fft/_882_``).
+     - P27 sign-off (record R17); P28 sign-off (record R18).
+   * - C-23
+     - Sizing cannot shorten a path whose delay is a weak cell without a stronger size driving a long wire to a
+       repeater placed at the far end (P27: ``u_gather/_09766_``, ``sg13g2_xnor2_1``, 0.575 ns into 230 um of
+       wire to ``u_gather/place28906``, ``sg13g2_buf_8``, beside ``u_gather/qs_q[24]``).
+     - high
+     - On a path within 0.05 ns of failing, the route ECO stage moves a buffer that is the only load of a weaker
+       driver more than 60 um away to that driver, and the reroute legalizes it. Sizing skips such a path in the
+       same pass, since its parasitics are stale.
+     - P28: the worst setup slack went from -0.06 ns to +0.06 ns after one pass (record R18).
+   * - C-24
+     - ECO 1's patch rebuilt the upper bits of both estimate adders (13 register inputs, 207 cells), because the
+       revision's synthesis, seeing clamped steps whose upper bits are equal, built those bits differently. The
+       rebuilt bits hang behind the base adders' carries and the patch's own logic, and the P26 revision missed
+       setup on the update path by 0.66 ns.
+     - high
+     - The patch derivation compares a point beyond a changed module cut a second time, with the cut carrying
+       its revised value in both netlists, so that the reference's own cells beyond the cut are kept where they
+       compute the revised function. The step limit clamps each candidate step on its own and picks between them
+       with the singular register just ahead of the adders.
+     - ECO 1 on P27 and P28: 118 patch cells, only the adders' step inputs rewired (record R18).
    * - R3-1
      - The 10 release registers have equal inputs; a flat synthesis merges them into one that drives every reset pin.
      - high

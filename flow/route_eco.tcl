@@ -66,20 +66,49 @@ set changed {}
 # On a path within 0.05 ns of failing, a buffer that is the only load of a weaker driver over 60 um away moves
 # beside that driver, so that the buffer drives the long wire. Run P27: u_gather/_09766_ (sg13g2_xnor2_1, which has
 # no stronger cell) drove 230 um of wire to u_gather/place28906 (sg13g2_buf_8) beside u_gather/qs_q[24], 0.575 ns
-# of the 7.30 ns on the last failing path.
+# of the 7.30 ns on the last failing path. A driver without a stronger cell whose only load is another cell over
+# 100 um away gets a new buffer beside it after the sizing rounds (ECO 1 on P27: two sg13g2_nand3_1 cells each drove
+# about 240 um of wire, 0.8 ns apiece, between the gradient register and the Doppler estimate adder).
 proc cell_strength {master} {
   return [expr {[regexp {_(\d+)$} $master -> strength] ? $strength : 0}]
 }
+
+# a new sg13g2_buf_8 beside a driver, taking over the given loads of its output net
+proc buffer_loads {driver output loads prefix} {
+  set block [ord::get_db_block]
+  set index 0
+  while {[$block findInst ${prefix}_buffer_$index] ne "NULL" || [$block findNet ${prefix}_net_$index] ne "NULL"} {
+    incr index
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] ${prefix}_buffer_$index]
+  set buffered [odb::dbNet_create $block ${prefix}_net_$index]
+  set net [$output getNet]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $buffered
+  lassign [$driver getLocation] driver_x driver_y
+  $buffer setLocation [expr {$driver_x + [[$driver getMaster] getWidth]}] $driver_y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# The paths' clock networks are left alone: a pin that carries a clock is skipped.
 set ends [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.05]
 set path_drivers {}
 foreach end $ends {
   foreach pin [[$end path] pins] {
-    if {[get_property $pin direction] eq "output" && [$pin instance] ne "NULL"} {
+    if {[get_property $pin direction] eq "output" && [$pin instance] ne "NULL" &&
+        ![llength [get_property $pin clocks]]} {
       lappend path_drivers [get_full_name [$pin instance]]
     }
   }
 }
 set moved {}
+set repeated {}
+set stale_names {}
 foreach driver_name [lsort -unique $path_drivers] {
   set driver [$block findInst $driver_name]
   if {$driver eq "NULL"} {
@@ -100,16 +129,19 @@ foreach driver_name [lsort -unique $path_drivers] {
   set buffer_name [$buffer getName]
   set buffer_master [[$buffer getMaster] getName]
   set driver_master [[$driver getMaster] getName]
-  if {$buffer in $moved || ![regexp {^sg13g2_buf_\d+$} $buffer_master] ||
-      [cell_strength $driver_master] >= [cell_strength $buffer_master]} {
-    continue
-  }
-  if {[dict size $allowed] && ![dict exists $allowed $buffer_name]} {
-    continue
-  }
   lassign [$driver getLocation] driver_x driver_y
   lassign [$buffer getLocation] buffer_x buffer_y
   set distance [expr {double(abs($driver_x - $buffer_x) + abs($driver_y - $buffer_y)) / [$block getDbUnitsPerMicron]}]
+  if {$buffer in $moved || ![regexp {^sg13g2_buf_\d+$} $buffer_master] ||
+      [cell_strength $driver_master] >= [cell_strength $buffer_master] ||
+      ([dict size $allowed] && ![dict exists $allowed $buffer_name])} {
+    if {$distance > 100.0 && ![llength [stronger_cells $driver_master]] &&
+        (![dict size $allowed] || [dict exists $allowed $driver_name])} {
+      lappend repeated [list $driver $output $input $distance]
+      lappend stale_names $driver_name
+    }
+    continue
+  }
   if {$distance <= 60.0} {
     continue
   }
@@ -120,11 +152,11 @@ foreach driver_name [lsort -unique $path_drivers] {
   utl::info FLW 989 [format "route_eco: %s (%s) moved %.0f um to its driver %s (%s)" \
     $buffer_name $buffer_master $distance $driver_name $driver_master]
 }
-utl::info FLW 988 "route_eco: [llength $moved] repeaters moved to their drivers"
-set moved_names [lmap buffer $moved {$buffer getName}]
+utl::info FLW 988 "route_eco: [llength $moved] repeaters moved to their drivers, [llength $repeated] to be added"
+lappend stale_names {*}[lmap buffer $moved {$buffer getName}]
 
 # sizing rounds
-# Paths through a moved repeater are left alone, since their parasitics are stale.
+# Paths through a moved repeater or a driver that gets one are left alone, since their parasitics are stale.
 # The rounds run 0.05 ns inside the setup target, since the reroute of the resized cells moves the slack a little
 # (an added clock uncertainty, taken out again after them). On each failing path the drivers are tried from the
 # slowest output transition down, each at its stronger cells from the weakest, and the first change that lowers
@@ -149,7 +181,7 @@ for {set round 0} {$round < 20} {incr round} {
     set candidates {}
     set through_moved 0
     foreach pin [[$end path] pins] {
-      if {[$pin instance] ne "NULL" && [get_full_name [$pin instance]] in $moved_names} {
+      if {[$pin instance] ne "NULL" && [get_full_name [$pin instance]] in $stale_names} {
         set through_moved 1
       }
     }
@@ -158,7 +190,8 @@ for {set round 0} {$round < 20} {incr round} {
       continue
     }
     foreach pin [[$end path] pins] {
-      if {[get_property $pin direction] ne "output" || [$pin instance] eq "NULL"} {
+      if {[get_property $pin direction] ne "output" || [$pin instance] eq "NULL" ||
+          [llength [get_property $pin clocks]]} {
         continue
       }
       set name [get_full_name [$pin instance]]
@@ -216,6 +249,14 @@ report_tns
 
 # Sizing is done, so the parasitics that go stale below no longer matter.
 
+foreach entry $repeated {
+  lassign $entry driver output input distance
+  set buffer [buffer_loads $driver $output [list $input] repeater]
+  lappend changed [$buffer getName]
+  utl::info FLW 980 [format "route_eco: %s (sg13g2_buf_8) beside %s (%s) drives %s %.0f um away" [$buffer getName] \
+    [$driver getName] [[$driver getMaster] getName] [[$input getInst] getName] $distance]
+}
+
 # drivers over their slew or capacitance limit on the extracted wires
 # A driver takes the next stronger cell of its family. One without (run P27: u_fft/_882_, sg13g2_nand4_1 on 147 fF of
 # u_fft/twiddle_index[4], slew 2.62 ns against 2.51 ns) gets an sg13g2_buf_8 beside it that takes over its loads.
@@ -255,7 +296,6 @@ foreach line [split $electrical_report "\n"] {
     lappend drivers $driver
   }
 }
-set buffer_master [$db findMaster sg13g2_buf_8]
 foreach driver $drivers {
   set name [$driver getName]
   set master [[$driver getMaster] getName]
@@ -278,28 +318,10 @@ foreach driver $drivers {
       set output $iterm
     }
   }
-  set net [$output getNet]
-  set index 0
-  while {[$block findInst electrical_buffer_$index] ne "NULL" || [$block findNet electrical_net_$index] ne "NULL"} {
-    incr index
-  }
-  set buffer [odb::dbInst_create $block $buffer_master electrical_buffer_$index]
-  set buffered [odb::dbNet_create $block electrical_net_$index]
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {$iterm ne $output} {
-      $iterm disconnect
-      $iterm connect $buffered
-      incr loads
-    }
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $buffered
-  lassign [$driver getLocation] driver_x driver_y
-  $buffer setLocation [expr {$driver_x + [[$driver getMaster] getWidth]}] $driver_y
-  $buffer setPlacementStatus PLACED
+  set loads [lsearch -all -inline -not [[$output getNet] getITerms] $output]
+  set buffer [buffer_loads $driver $output $loads electrical]
   lappend changed [$buffer getName]
-  utl::info FLW 982 "route_eco: [$buffer getName] (sg13g2_buf_8) drives the $loads loads of $name ($master)"
+  utl::info FLW 982 "route_eco: [$buffer getName] (sg13g2_buf_8) drives the [llength $loads] loads of $name ($master)"
 }
 utl::info FLW 981 "route_eco: [llength $drivers] drivers over their slew or capacitance limit"
 foreach name $changed {
