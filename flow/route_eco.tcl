@@ -95,11 +95,13 @@ proc buffer_loads {driver output loads prefix} {
   return $buffer
 }
 
-# The paths' clock networks are left alone: a pin that carries a clock is skipped.
+# The paths' clock networks are left alone: a pin that carries a clock is skipped. Reading that property lapses
+# the path objects (a crash in sta::Path::vertex on ECO 1 of P28), so every path's pins are listed first.
 set ends [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.05]
+set path_pins [lmap end $ends {[$end path] pins}]
 set path_drivers {}
-foreach end $ends {
-  foreach pin [[$end path] pins] {
+foreach pins $path_pins {
+  foreach pin $pins {
     if {[get_property $pin direction] eq "output" && [$pin instance] ne "NULL" &&
         ![llength [get_property $pin clocks]]} {
       lappend path_drivers [get_full_name [$pin instance]]
@@ -175,12 +177,14 @@ for {set round 0} {$round < 20} {incr round} {
   if {![llength $ends]} {
     break
   }
-  # the path objects lapse once a cell changes, so every path's candidates are listed first
+  # the path objects lapse once a cell changes or a pin's clocks are read, so every path's pins and candidates
+  # are listed first
+  set path_pins [lmap end $ends {[$end path] pins}]
   set lists {}
-  foreach end $ends {
+  foreach pins $path_pins {
     set candidates {}
     set through_moved 0
-    foreach pin [[$end path] pins] {
+    foreach pin $pins {
       if {[$pin instance] ne "NULL" && [get_full_name [$pin instance]] in $stale_names} {
         set through_moved 1
       }
@@ -189,7 +193,7 @@ for {set round 0} {$round < 20} {incr round} {
       lappend lists {}
       continue
     }
-    foreach pin [[$end path] pins] {
+    foreach pin $pins {
       if {[get_property $pin direction] ne "output" || [$pin instance] eq "NULL" ||
           [llength [get_property $pin clocks]]} {
         continue
