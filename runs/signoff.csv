@@ -8,16 +8,16 @@ senna_doa,bench_load_start_ns,88768
 senna_doa,bench_newton_iter_cycles,65
 senna_doa,bench_snapbuf_loop_cycles,430
 senna_doa,bench_table_wait_max,26
-senna_doa,cell_area_um2,1.272e+06
+senna_doa,cell_area_um2,1.2719e+06
 senna_doa,core_area_um2,5.60752e+06
 senna_doa,die_area_um2,5.7121e+06
 senna_doa,excepted_endpoints,14764
 senna_doa,exceptions,12
-senna_doa,hold_slack_ns,0.030824
+senna_doa,hold_slack_ns,0.030989
 senna_doa,max_delays_ns,47.3
 senna_doa,period_ns,7.3
-senna_doa,power_mw,53.0615
-senna_doa,setup_slack_ns,-0.072364
+senna_doa,power_mw,53.008
+senna_doa,setup_slack_ns,0.060523
 senna_doa,synth_cells,70698
 senna_doa,timed_endpoints,45305
-senna_doa,wire_length_um,4.59995e+06
+senna_doa,wire_length_um,4.59983e+06

@@ -8,27 +8,25 @@ iterations.
 
 ![routed design](doc/images/routed.png)
 
-The picture shows run P27 after detailed routing, the route repair and the route ECO stage (the flow's final
+The picture shows run P28 after detailed routing, the route repair and the route ECO stage (the flow's final
 routing view, halved): store column in the north-west with its four channels, FFT banks under the closed
 north-east notch with table A under FFT bank 1, table B in the south-east corner.
 
-**State: not signed off.** The last whole sign-off run, `signoff run signoff/senna_doa.toml -j 10 --record` on run
-P27 (flow and sign-off at commit `5785cf6`, merged into main), ended in **SIGNOFF FAIL** with two misses, each in
-`signoff/pending`: slack (setup -0.072 ns at slow on 1 of 15,354 endpoints, in the gather derotator's product
-path) and electrical (slew 2.62 ns against 2.507 ns on one net of the beam unit, 3 pins). Shift-mode hold on the
-register port and the clock-pin slew, which failed on P26, now pass, as do routing (0 violations), equivalence,
-functional hold, recovery, the bench and mutants. The flow's own final timing read the same -0.072 ns. The
-project's clock check passes at every corner on P27's routed database (register skew 0.296 ns at slow), and the
-scan flush passes on its netlist. Runs, record R17, gives the causes.
+**State: the base is signed off; the ECO revision is not.** `signoff run signoff/senna_doa.toml -j 10 --record` on
+run P28 ended in **SIGNOFF PASS** (29 checks passed, `signoff/pending` empty; `runs/reports/signoff_p28.txt`). P28
+is P27's database taken again from its route repair with a route ECO stage that moves a repeater to its weak
+driver and sizes up or buffers drivers over their slew or capacitance limit: setup +0.061 ns at slow, hold
++0.031 ns at fast, every check of both modes at slow, typical and fast met. The project's own checks pass on P28:
+clock tree at every corner (register skew 0.296 ns at slow), scan flush of all 8 chains, floorplan and four-state
+reset checks. Runs, record R18, gives the figures and the runs behind them.
 
-Both ECO revisions route clean on P26 as a trial base (ECO 1: 384 instances, 0.441%; ECO 2: 59 instances,
-0.067%), but ECO 1's update path misses setup (-0.66 ns after the route ECO's sizing of its own cells), and
-neither revision has been signed off, so there is no release 1.0.
+ECO_STATE_PLACEHOLDER
 
 ## Targets and results
 
-RTL of commit `39af4ea` (frozen). Rows that name P27 are from its whole sign-off run (flow and sign-off at
-`5785cf6`, 8 threads for the flow, `runs/reports/signoff_p27.txt`); rows that name P26 from the run before it
+RTL of commit `39af4ea` (frozen). Rows that name P28 are from its whole sign-off run (flow of `4c23029` on P27's
+database from the route repair on, 8 threads, sign-off at `d8c8bcc`, `runs/reports/signoff_p28.txt`); rows that
+name P27 from the run before it (flow and sign-off at `5785cf6`, `runs/reports/signoff_p27.txt`); rows that name P26 from the run before it
 (flow and sign-off at `cb995a2`, `runs/reports/signoff_p26.txt`); rows that name P23 from the run before it (flow of
 `44d44c2`, sign-off at `e63be4c`, `runs/reports/signoff_p23.txt`); rows that name P18 are from the earlier run (flow of `817f949`, 8 threads,
 `runs/reports/signoff_p18.txt`); bench, coverage and mutants from the same run.
@@ -45,15 +43,16 @@ RTL of commit `39af4ea` (frozen). Rows that name P27 are from its whole sign-off
 | utilization over the L | 45% at the start | 44.70% (scan-mapped cells plus macros over the L core) | P12, `scripts/check_utilization.py` |
 | outline | L, notch 40% x 45% | frozen: die 2,390 x 2,390 um, notch x 1,434 to 2,390 um, y 1,314.5 to 2,390 um | synthesis of P4 |
 | store channels | at least 26 um of rows (DR-5) | 86.9 um in 110 um channels | P22, `scripts/check_channels.py` |
-| global routing | no overflow | 0 | P23, P25, P26, P27 |
-| scan | 8 chains within 1%, flushed | 8 chains of 899 or 900 flops (0.11% apart); all flush in simulation of the routed netlist | P27, `make scan-flush` |
-| clock tree | leaves of 8, 6 near the revision registers, SRAM pins 0.6 to 1.0 ns early, register skew 0.35 ns at slow, clock pins 150 ps at typical | designed tree of P27 on the routed database: skew 0.296 ns at slow (0.273 typical, 0.289 fast), port registers within 0.141 ns of the mean, SRAM lead 0.780 ns, leaves of 7 at most and 6 near the revision registers, every clock net within 8 loads; sign-off's clock-pin slew passes | P27, `make clock-check` and sign-off |
-| core clock | 7.30 ns at slow, hold at fast | setup -0.072 ns (1 of 15,354 endpoints, `u_gather/qs_q[24]`); functional and shift-mode hold and recovery met | P27 sign-off |
+| global routing | no overflow | 0 | P23, P25, P26, P27 (P28 is P27's global route) |
+| scan | 8 chains within 1%, flushed | 8 chains of 899 or 900 flops (0.11% apart); all flush in simulation of the routed netlist | P28, `make scan-flush` |
+| clock tree | leaves of 8, 6 near the revision registers, SRAM pins 0.6 to 1.0 ns early, register skew 0.35 ns at slow, clock pins 150 ps at typical | designed tree of P27, routed in P28: skew 0.296 ns at slow (0.273 typical, 0.289 fast), port registers within 0.140 ns of the mean, SRAM lead 0.781 ns, leaves of 7 at most and 6 near the revision registers, every clock net within 8 loads; sign-off's clock checks pass | P28, `make clock-check` and sign-off |
+| core clock | 7.30 ns at slow, hold at fast | setup +0.061 ns at slow (`u_gather/s_q[2]` to `u_gather/qs_q[29]`), hold +0.031 ns at fast; shift-mode timing and recovery met | P28 sign-off |
 | port skew | sign-off bars | 0.25 ns (clk_core), 0.19 ns (clk_csr) at slow | P18 sign-off |
-| routing | Metal1 to Metal5, no violation | 0 violations, 4.60 m of wire, antennas 0 | P27 sign-off |
-| static drop | 3% per rail | 0.12% (VSS), 0.08% (VDD) on the workload's activity | P27 sign-off |
-| power | reported | 53.1 mW at typical, workload run | P27 sign-off |
-| DRC, LVS | clean | pass (LVS with the SRAMs as the kit's black boxes) | P27 sign-off |
+| routing | Metal1 to Metal5, no violation | 0 violations, 4.60 m of wire, antennas 0 | P28 sign-off |
+| static drop | 3% per rail | 0.12% (VSS), 0.08% (VDD) on the workload's activity | P28 sign-off |
+| power | reported | 53.0 mW at typical, workload run | P28 sign-off |
+| DRC, LVS | clean | pass (LVS with the SRAMs as the kit's black boxes) | P28 sign-off |
+| slew, capacitance, fanout | sign-off bars | pass | P28 sign-off |
 
 `ROT_LANES` is 1. A second lane adds about 21,000 cells to the refiner and is not needed for throughput. The cell
 count is 2.2 times the plan's 31,000. Most of it is arithmetic that the specification fixes: the refiner's 22-bit
@@ -77,30 +76,28 @@ test, named in its commit. The outline that 45% utilization gave at freeze is fi
 
 ## Sign-off
 
-`signoff run signoff/senna_doa.toml -j 10 --record` on P27 (sign-off at commit `5785cf6`, both modes, slow,
-typical and fast) ended in SIGNOFF FAIL. `runs/reports/signoff_p27.txt` holds its result lines, and Runs, record
-R17, the causes.
+`signoff run signoff/senna_doa.toml -j 10 --record` on P28 (both modes, slow, typical and fast) ended in SIGNOFF
+PASS. `runs/reports/signoff_p28.txt` holds its result lines, and Runs, record R18, the runs behind it.
 
-| result on P27 | checks |
+| result on P28 | checks |
 |---|---|
-| pass | lock, design, size, bench, coverage, structure, crossings, equiv, placement, parasitics, corners, gatesim, grid, antenna, mutants, macros, constrained, exceptions, power, sdc, routing, ir, rtl, lvs, drc, goals |
-| open | slack (setup -0.072 ns on 1 endpoint) |
-| fail | electrical (slew 2.62 ns on 3 pins of `u_fft/twiddle_index[4]`), clocks (only because the pending row of P26's clock-pin slew is no longer needed; removed since) |
+| pass | lock, design, size, bench, coverage, structure, crossings, equiv, placement, parasitics, electrical, slack, corners, gatesim, grid, antenna, power, mutants, clocks, constrained, exceptions, sdc, macros, ir, routing, rtl, lvs, drc, goals |
 | not applicable | frozen, rebuilt, levels, faults, record |
 
-Every open item stands in `signoff/pending` with its figure. The project's own checks on P27: `make clock-check` on
-the routed database passes at slow, typical and fast; `make scan-flush` passes; `make flow-checks` and
-`make x-check` pass in CI. The flow's final timing with sign-off's extraction conventions
-(`make -f Makefile.flow final-timing`) read -0.072 ns at slow and +0.031 ns hold at fast, equal to sign-off's
-setup figure.
+`signoff/pending` is empty. The project's own checks on P28: `make clock-check` on the routed database passes at
+slow, typical and fast; `make scan-flush` passes; `make flow-checks` and `make x-check` pass in CI. The flow's final
+timing with sign-off's extraction conventions (`make -f Makefile.flow final-timing`) read +0.061 ns at slow and
++0.031 ns hold at fast, as sign-off does.
 
 Two stages work on the routed database, between `route` and `finish`. The route repair
 (`make -f Makefile.flow route-repair`) extracts parasitics in a session of its own, sizes up drivers over their
 capacitance limit on those wires, repairs slew, capacitance, fanout, setup and hold, and reroutes every touched net
-(P27: 120 cells, 243 nets). The route ECO (`make -f Makefile.flow route-eco`) then runs two passes of extraction,
-sizing of the drivers on failing paths to stronger cells where that lowers the total negative slack, and a
-reroute of their nets (P27: 7 and 9 cells). On P27 it did not gain: the first pass's reroute moved the worst slack
-from -0.06 ns to -0.09 ns, and the second brought it to -0.072 ns.
+(P27 and P28: 120 cells, 243 nets). The route ECO (`make -f Makefile.flow route-eco`) then runs two passes on
+fresh extractions. On each path within 0.05 ns of failing, a buffer far from a weaker driver moves beside it, a
+driver without a stronger cell whose only load is far away gets a buffer, and other drivers take stronger cells
+where the total negative slack falls. Drivers over their slew or capacitance limit are sized up or buffered. Only
+the changed cells' nets are rerouted. On P28 it moved one repeater on the gather derotator's path (-0.06 ns to
++0.06 ns), buffered the slew miss of P27 and sized up one register for its load.
 
 ## What is closed and what is open
 
