@@ -20,7 +20,11 @@ driver and sizes up or buffers drivers over their slew or capacitance limit: set
 clock tree at every corner (register skew 0.296 ns at slow), scan flush of all 8 chains, floorplan and four-state
 reset checks. Runs, record R18, gives the figures and the runs behind them.
 
-ECO_STATE_PLACEHOLDER
+The ECO revision is not built or signed off, so there is no release 1.0. ECO 1 is rebuilt on P28 with a smaller
+patch (118 cells in place of 207, the estimate adders no longer patched), but its update path still misses setup
+at slow: -0.000 ns on the flow's final extraction (a miss below 1 ps) and -0.33 ns on the route ECO's extraction
+with sign-off's conventions before its last buffer. ECO 2 has not run on P28. Both ECOs routed clean
+and passed the disturbance check on P26 as a trial base (ECO 1: 384 instances, 0.441%; ECO 2: 58, 0.066%).
 
 ## Targets and results
 
@@ -114,36 +118,40 @@ Closed:
   clock tree with the SRAM branch, the split leaves near the revision registers and the clock buffers moved out of
   the store channels, far-fed leaves moved to nearer parents, global routing, detailed routing with antenna
   repair, repair and sizing on the routed database, fill, GDS.
-* Whole sign-off runs on detail-routed databases in both modes (P23 with four misses, P26 with two open checks,
-  P27 with two, all SIGNOFF FAIL, above).
+* Sign-off of the base: SIGNOFF PASS on P28 with an empty pending list (above). Earlier whole runs on
+  detail-routed databases in both modes (P23, P26, P27) ended in SIGNOFF FAIL; Runs gives their misses.
 * Global routing of the store column (Runs, records R6 to R8): Metal5 over the SRAMs counted by the router, SRAM pin
   rows on the routing tracks, the pair cells kept in their channels, buffers at the channel mouths for nets and
   clock wires that leave a channel, a 420 um FFT band, table A beside refine. Overflow 28 (24,592 in P10).
 * The project's own checks, each seen to fail on a bad input: floorplan (including SRAM pins off the tracks),
   utilization, channels, notch, scan chains (`make flow-checks`), clock tree (`make clock-check`), scan flush
   (`make scan-flush`, `make scan-flush-bad`), four-state reset (`make x-check`).
-* Hand-off view targets (`make handoff`): GDS, abstract LEF, Liberty per corner, netlist, SPEF, SDC.
+* Hand-off views of the base: `make handoff HANDOFF_REVISIONS=base` built every view of P28's database (GDS,
+  abstract LEF, Liberty at slow, typical and fast, netlist, SPEF per corner, SDC for `func` and `shift`). The
+  stand-alone SDC read back clean and gave the writing session's slack (+0.0605 ns setup, +0.0668 ns hold at
+  slow), and each damaged copy failed that check. That run used the database of the second sign-off run; the
+  finish was redone afterwards with the same decisions (Runs, record R18), and the views have not been rebuilt.
 
 Open:
 
-* Sign-off of the base: P27's misses in `signoff/pending`. Setup -0.072 ns on `u_gather/s_q[2]` to
-  `u_gather/qs_q[24]`, the gather derotator's product, which sizing on the routed database cannot close (review
-  row C-18). Slew 2.62 ns on `u_fft/twiddle_index[4]`, a `sg13g2_nand4_1` on 147 fF of extracted wire, which the
-  route repair does not size up, since it looks at capacitance only (C-22).
+* ECO 1 (step limit) on P28: the patch now clamps each candidate step on its own and picks between them with the
+  singular register just ahead of the estimate adders, and the patch derivation keeps the base's adder cells
+  where they compute the revised function (review row C-24): 118 patch cells and a copy of the singular register,
+  in place of 207 cells. With buffers on its long wires the update path reads -0.000 ns at slow on the flow's final extraction
+  (from `u_newton/singular_q_eco1_copy` to `u_newton/u_estimate/d[15]`; 2.663 ns on the base) and -0.33 ns on the
+  route ECO's extraction with sign-off's conventions before its second pass added one more buffer. The gradient
+  register `u_newton/u_combine/gb` lies about 800 um from the Doppler estimate adder. Three attempts
+  are in Runs (records R16 to R18): the first patch (-0.79 ns in a sign-off run on P26), sizing of ECO 1's own
+  cells (-0.66 ns), and the smaller patch with buffers on its long wires (the figures above). No sign-off
+  run has measured it.
+* ECO 2 (convergence flag), the ECO revision's sign-off (`signoff/senna_doa_eco.toml`), `make eco-prove`, its
+  disturbance check and scan flush on P28, and its hand-off views have not run on P28. Release 1.0 waits for the
+  ECO revision. The quarter-bin Doppler clamp raises the model's worst residual Doppler error on the base accuracy
+  targets from 0.022 to 0.23 bin.
+* `make signoff` from a clean checkout has not run since P28; it would run the route ECO stage once more, since
+  its script changed after P28's finish (Runs, record R18).
 * Mapping the gather derotator ahead of generic synthesis gained 0.48 ns unloaded in a trial, but its equivalence
-  proof stayed undecided, so it is not in the flow (record R16).
-* ECOs: both revisions route clean on P26 as a trial base, with the disturbance check passing (ECO 1: 384
-  instances, 0.441%; ECO 2: 59, 0.067%). ECO 1's update path misses setup: -0.79 ns at slow in a sign-off run of
-  the first revision, -0.66 ns on the flow's extraction after the route ECO sized ECO 1's own cells, since the
-  patch puts the Hessian test in front of the estimate adder. That first sign-off run also found two faults of the
-  ECO stage on ECO 2's flag bit, now fixed: the base's tie still drove `res_data[7]`, and the port had no output
-  buffer. No ECO revision has been signed off or built on P27, and its scan flush and hand-off views wait for
-  it. The quarter-bin Doppler clamp raises the model's worst residual Doppler error on the base accuracy targets
-  from 0.022 to 0.23 bin.
-* Hand-off views: `make handoff HANDOFF_REVISIONS=base` built every view of P26's base database (GDS, LEF, Liberty
-  at slow, typical and fast, netlist, SPEF per corner, SDC for `func` and `shift`), with its stand-alone SDC check
-  passing and its damaged copies failing; it has not run on P27. The ECO revision's views wait for that revision.
-  Release 1.0 waits for both revisions.
+  proof stayed undecided, so it is not in the flow (record R16). P28 closes that path without it.
 * The plan's cell figure (above).
 * Mutant survivors that leave every port trace unchanged are listed with their reasoning in the run records (Runs,
   record R3).
