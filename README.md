@@ -144,6 +144,9 @@ Open:
   are in Runs (records R16 to R18): the first patch (-0.79 ns in a sign-off run on P26), sizing of ECO 1's own
   cells (-0.66 ns), and the smaller patch with buffers on its long wires (the figures above). No sign-off
   run has measured it.
+* The equivalence comparison of ECO 1's final netlist with its synthesized netlist (as `make eco-prove` runs it)
+  finds no point that differs but leaves 8 points of the butterfly's product register unproved (base logic that
+  ECO 1 does not touch), so it does not pass (Runs, record R18).
 * ECO 2 (convergence flag), the ECO revision's sign-off (`signoff/senna_doa_eco.toml`), `make eco-prove`, its
   disturbance check and scan flush on P28, and its hand-off views have not run on P28. Release 1.0 waits for the
   ECO revision. The quarter-bin Doppler clamp raises the model's worst residual Doppler error on the base accuracy
