@@ -49,6 +49,10 @@ $(ECO_RESULTS_2)/1_2_yosys.v: $(ECO_FILES_2) $(SYNTH_CONFIG)
 	$(ECO_ORFS) FLOW_VARIANT=$(ECO_VARIANT_2) VERILOG_FILES="$(ECO_FILES_2)" do-yosys-canonicalize do-yosys
 
 # patches: ECO 1 against the base's synthesized netlist, ECO 2 against the final netlist of base plus ECO 1
+# Against a final netlist, whose multipliers the flow's repair has restructured, a z3 query gets 600 s: with the
+# default 20 s, 8 to 10 of the butterfly's product bits stayed undecided (ECO 1 and ECO 2 on P28), and ECO 2's
+# patch rebuilt them.
+ECO_FINAL_TIMEOUT := 600
 eco-patch: $(ECO_WORK)/eco1.json $(ECO_WORK)/eco2.json
 
 $(ECO_WORK)/eco1.json: $(ECO_BASE)/1_2_yosys.v $(ECO_RESULTS_1)/1_2_yosys.v eco/derive_patch.py
@@ -60,7 +64,8 @@ $(ECO_WORK)/eco1.json: $(ECO_BASE)/1_2_yosys.v $(ECO_RESULTS_1)/1_2_yosys.v eco/
 $(ECO_WORK)/eco2.json: $(ECO_RESULTS_1)/6_final.v $(ECO_RESULTS_2)/1_2_yosys.v eco/derive_patch.py
 	mkdir -p $(ECO_WORK)
 	$(FLOW_PYTHON) eco/derive_patch.py --reference $(ECO_RESULTS_1)/6_final.v --revised $(ECO_RESULTS_2)/1_2_yosys.v \
-	  --liberty $(ECO_LIBERTY) --prefix eco2 --patch $@.tmp --summary $(ECO_WORK)/eco2.txt
+	  --liberty $(ECO_LIBERTY) --prefix eco2 --timeout $(ECO_FINAL_TIMEOUT) --patch $@.tmp \
+	  --summary $(ECO_WORK)/eco2.txt
 	mv $@.tmp $@
 
 # the stage on its start database, two passes of the flow's route ECO on the stage's own cells (extracted
@@ -139,7 +144,8 @@ eco-slack: $(ECO_RESULTS_1)/6_final.odb $(ECO_RESULTS_2)/6_final.odb
 # change (register copies that the stage adds are taken as their originals)
 # $(1) name, $(2) results
 ECO_PROVE = $(FLOW_PYTHON) eco/derive_patch.py --reference $(2)/6_final.v --revised $(2)/1_2_yosys.v \
-  --liberty $(ECO_LIBERTY) --prefix $(1)_check --patch $(ECO_WORK)/$(1)_check.json --summary $(ECO_WORK)/$(1)_check.txt \
+  --liberty $(ECO_LIBERTY) --prefix $(1)_check --timeout $(ECO_FINAL_TIMEOUT) --patch $(ECO_WORK)/$(1)_check.json \
+  --summary $(ECO_WORK)/$(1)_check.txt \
   && grep -q '^derive_patch: 0 compared points changed' $(ECO_WORK)/$(1)_check.txt
 
 eco-prove: $(ECO_RESULTS_1)/6_final.odb $(ECO_RESULTS_2)/6_final.odb

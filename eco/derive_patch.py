@@ -14,7 +14,6 @@ import tempfile
 from pathlib import Path
 
 SIGNATURE_BITS = 1024
-SAT_TIMEOUT_MS = 20000
 CANDIDATES_PER_NET = 4
 SCAN_TWIN = {"sg13g2_dfrbpq_1": "sg13g2_sdfrbpq_1", "sg13g2_dfrbpq_2": "sg13g2_sdfrbpq_2"}
 # pins of a register or macro that carry no data: the clock, and scan, which is off in functional mode
@@ -482,8 +481,9 @@ def match_structure(reference, revised):
 class Prover:
     """Proves a revised bit equal to a reference bit with z3, both cones cut where bits are already matched."""
 
-    def __init__(self, reference, revised, image, work):
+    def __init__(self, reference, revised, image, work, timeout):
         self.reference = reference
+        self.timeout_ms = int(timeout * 1000)
         self.revised = revised
         self.image = image
         self.work = Path(work)
@@ -578,7 +578,7 @@ class Prover:
                   free)
         free -= set(carried.values()) - near_free
         declarations = [f"(declare-const {name} Bool)" for name in sorted(free)]
-        query = "\n".join([f"(set-option :timeout {SAT_TIMEOUT_MS})", *declarations, *lines,
+        query = "\n".join([f"(set-option :timeout {self.timeout_ms})", *declarations, *lines,
                            f"(assert (distinct {reference_names[reference_bit]} {revised_names[revised_bit]}))",
                            "(check-sat)", "(exit)"])
         run = subprocess.run(["z3", "-in"], input=query, capture_output=True, text=True)
@@ -778,6 +778,7 @@ def main():
     parser.add_argument("--patch", required=True)
     parser.add_argument("--summary", required=True)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--timeout", type=float, default=20.0, help="seconds for each z3 query")
     parser.add_argument("--unchecked", nargs="*", default=["scan_out*"],
                         help="output ports that scan rewires after synthesis, not compared (glob)")
     args = parser.parse_args()
@@ -804,7 +805,7 @@ def main():
         reference_values = signatures(reference, patterns, mask)
         values = signatures(revised, patterns, mask)
         image = match_structure(reference, revised)
-        prover = Prover(reference, revised, image, work)
+        prover = Prover(reference, revised, image, work, args.timeout)
         unchecked = [r"out:" + pattern.replace("[", r"\[").replace("]", r"\]").replace("*", ".*")
                      for pattern in args.unchecked]
         changed, proved_sinks, carried_sinks = compare_sinks(reference, revised, image, prover, values,
