@@ -62,7 +62,7 @@ diff -ruN a/rtl/sd_newton.sv b/rtl/sd_newton.sv
  
    // control
    logic                     take;
-@@ -728,6 +731,9 @@
+@@ -740,6 +743,9 @@
    assign result_valid = result_valid_q;
    assign result = result_q;
  

@@ -12,19 +12,21 @@ diff -ruN a/rtl/sd_newton.sv b/rtl/sd_newton.sv
    // control
    logic                     take;
    logic                     busy_q;
-@@ -183,6 +187,11 @@
+@@ -183,6 +187,13 @@
    logic signed [17:0]       step;
    logic signed [17:0]       step_u_q;
    logic signed [13:0]       step_d_q;
-+  logic signed [17:0]       newton_u;
-+  logic signed [13:0]       newton_d;
-+  logic signed [13:0]       gradient_d;
-+  logic signed [17:0]       limited_u;
-+  logic signed [13:0]       limited_d;
++  // The clamped candidates and the pick stay nets of their own, so that synthesis builds the pick as one
++  // multiplexer behind singular_q instead of merging it into the clamps (five gates deep on the Doppler step).
++  (* keep *) logic signed [17:0] newton_u;
++  (* keep *) logic signed [13:0] newton_d;
++  (* keep *) logic signed [13:0] gradient_d;
++  (* keep *) logic signed [17:0] limited_u;
++  (* keep *) logic signed [13:0] limited_d;
    logic [5:0]               power_exponent;
    logic [5:0]               power_mantissa;
    result_t                  result_q;
-@@ -341,7 +350,7 @@
+@@ -341,7 +352,7 @@
      end
    end
  
@@ -33,7 +35,7 @@ diff -ruN a/rtl/sd_newton.sv b/rtl/sd_newton.sv
    sd_newton_estimate u_estimate (
      .clk(clk),
      .rst_n(rst_n),
-@@ -349,8 +358,8 @@
+@@ -349,8 +360,8 @@
      .start(take),
      .peak_bin(peak_bin),
      .update(update_q),
@@ -44,7 +46,7 @@ diff -ruN a/rtl/sd_newton.sv b/rtl/sd_newton.sv
      .u(estimate_u),
      .d(estimate_d)
    );
-@@ -659,6 +668,45 @@
+@@ -659,6 +670,45 @@
      end
    end
  

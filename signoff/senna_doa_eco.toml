@@ -42,8 +42,8 @@ gds = "$eco/6_final.gds"
 start = "$base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["TopMetal1", "TopVia1"]
-except = ["u_result/unconverged_q*", "u_csr/unconverged_q*", "u_newton/singular_q_eco1_copy"]
-reason = "the convergence flag (ECO 2) adds the result flag and the sticky status register, and the step limit (ECO 1) a copy of u_newton/singular_q beside its patch loads; all three join existing clock-tree leaves of their own gate or root with fewer than 6 sinks, and no clock buffer is added"
+except = ["u_result/unconverged_q*", "u_csr/unconverged_q*"]
+reason = "the convergence flag (ECO 2) adds the result flag and the sticky status register, which join existing clock-tree leaves of their own gate or root with fewer than 6 sinks; no clock buffer is added, and the step limit (ECO 1) adds no register"
 
 [[inserted]]
 hold = { scan_en = 0 }
