@@ -33,8 +33,8 @@ coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage --out build/signoff-coverage
 
 # every stage to GDS, the project's own checks on the placed and routed design, and the whole sign-off run, then
-# the revision with both ECOs on the routed base and its own sign-off run; all parts run, and any failure fails
-# the target
+# the revision with both ECOs on the routed base with its disturbance count, patch proofs, sign-off run, clock
+# check and scan flush; all parts run, and any failure fails the target
 SIGNOFF_OUT := build/signoff/senna_doa
 
 .PHONY: signoff
@@ -45,9 +45,12 @@ signoff: finish
 	$(MAKE) clock-check CLOCK_CHECK_ODB=$(FLOW_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) scan-flush || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) eco-route eco-disturbance eco-signoff || status=1; \
-	$(MAKE) scan-flush SCAN_NETLIST=$(ECO_RESULTS_2)/6_final.v SCAN_CHAINS=$(ECO_RESULTS_2)/scan_chains.txt \
-	  SCAN_BUILD=build/scan_flush_eco || status=1; \
+	if $(MAKE) eco-route; then \
+	  for target in eco-disturbance eco-prove eco-signoff; do $(MAKE) $$target || status=1; done; \
+	  $(MAKE) clock-check CLOCK_CHECK_ODB=$(ECO_RESULTS_2)/6_final.odb CLOCK_CHECK_NAME=clock_tree_eco || status=1; \
+	  $(MAKE) scan-flush SCAN_NETLIST=$(ECO_RESULTS_2)/6_final.v SCAN_CHAINS=$(ECO_RESULTS_2)/scan_chains.txt \
+	    SCAN_BUILD=build/scan_flush_eco || status=1; \
+	else status=1; fi; \
 	exit $$status
 
 # what CI runs on every landing
