@@ -118,13 +118,18 @@ proc distance {net x y} {
 
 # the nearest copy of a signal with a free load, so that no net goes past the fanout limit; a clock takes only
 # leaves, nets that reach a register's clock pin. A data signal without such a copy takes its least loaded copy,
-# and the stage counts it.
+# and the stage counts it. An input port's own net is left to its buffer, since the base's ports meet logic only
+# through one (ECO 2 on P28: a patch load on res_ready failed sign-off's port buffer rule).
 set ::over_fanout {}
 proc nearest_copy {root x y clock} {
   set best ""
   set best_distance 0
   set least ""
-  foreach net [buffer_tree $root] {
+  set copies [buffer_tree $root]
+  foreach net $copies {
+    if {[llength $copies] > 1 && [llength [$net getBTerms]]} {
+      continue
+    }
     if {!$clock && ($least eq "" || [load_count $net] < [load_count $least])} {
       set least $net
     }
