@@ -129,7 +129,11 @@ eco-disturbance-bad:
 
 # setup slack of the update path at slow, on the extracted parasitics of the base and of each revision
 # $(1) name, $(2) results
-ECO_SLACK = SLACK_ODB=$(2)/6_final.odb SLACK_SPEF=$(2)/6_final.spef SLACK_SDC=$(FLOW_ROOT)/constraints/func.sdc \
+# The flow's own 6_final.spef read ECO 1's update path 0.3 ns better than sign-off (P28), so the path is timed on
+# the extraction with sign-off's conventions that flow/final_timing.tcl writes beside it.
+ECO_SLACK = $(ECO_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(FLOW_ROOT)/flow/final_timing.tcl \
+  RUN_LOG_NAME_STEM=6_final_timing && \
+  SLACK_ODB=$(2)/6_final.odb SLACK_SPEF=$(2)/6_final_slow.spef SLACK_SDC=$(FLOW_ROOT)/constraints/func.sdc \
   SLACK_OUT=$(ECO_WORK)/update_path_slack_$(1).txt \
   $(ECO_ORFS) FLOW_VARIANT=$(ECO_VARIANT_2) CORNERS=slow run RUN_SCRIPT=$(FLOW_ROOT)/eco/update_path_slack.tcl \
   RUN_LOG_NAME_STEM=update_path_slack_$(1)
