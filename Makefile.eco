@@ -128,12 +128,12 @@ eco-disturbance-bad:
 	@echo "eco-disturbance-bad: the moved copy failed the check"
 
 # setup slack of the update path at slow, on the extracted parasitics of the base and of each revision
-# $(1) name, $(2) results
+# $(1) name, $(2) results, $(3) constraints beside the functional mode's
 # The flow's own 6_final.spef read ECO 1's update path 0.3 ns better than sign-off (P28), so the path is timed on
 # the extraction with sign-off's conventions that flow/final_timing.tcl writes beside it.
 ECO_SLACK = $(ECO_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(FLOW_ROOT)/flow/final_timing.tcl \
   RUN_LOG_NAME_STEM=6_final_timing && \
-  SLACK_ODB=$(2)/6_final.odb SLACK_SPEF=$(2)/6_final_slow.spef SLACK_SDC=$(FLOW_ROOT)/constraints/func.sdc \
+  SLACK_ODB=$(2)/6_final.odb SLACK_SPEF=$(2)/6_final_slow.spef SLACK_SDC="$(FLOW_ROOT)/constraints/func.sdc $(3)" \
   SLACK_OUT=$(ECO_WORK)/update_path_slack_$(1).txt \
   $(ECO_ORFS) FLOW_VARIANT=$(ECO_VARIANT_2) CORNERS=slow run RUN_SCRIPT=$(FLOW_ROOT)/eco/update_path_slack.tcl \
   RUN_LOG_NAME_STEM=update_path_slack_$(1)
@@ -142,7 +142,7 @@ eco-slack: $(ECO_RESULTS_1)/6_final.odb $(ECO_RESULTS_2)/6_final.odb
 	mkdir -p $(ECO_WORK)
 	$(call ECO_SLACK,base,$(ECO_BASE))
 	$(call ECO_SLACK,eco1,$(ECO_RESULTS_1))
-	$(call ECO_SLACK,eco,$(ECO_RESULTS_2))
+	$(call ECO_SLACK,eco,$(ECO_RESULTS_2),$(FLOW_ROOT)/eco/update_path.sdc)
 
 # each revision's final netlist against its synthesized netlist, register by register: no compared point may
 # change (register copies that the stage adds are taken as their originals)

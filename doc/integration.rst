@@ -196,7 +196,7 @@ Power
   TopMetal2 over the block belongs to the SoC, whose grid must land on every TopMetal1 strap.
 * The block's share of the static drop is 3% per rail, from its TopMetal1 pins to its cells. The drop of the SoC's
   grid down to those pins comes on top and must fit the SoC's own share.
-* Last measured: 0.137% on VSS and 0.119% on VDD at the workload's activity (run P18, sign-off).
+* Last measured: 0.12% on VSS and 0.08% on VDD at the workload's activity (run P28, sign-off).
 
 Revision with the step limit and convergence flag
 -------------------------------------------------

@@ -1,8 +1,8 @@
-# reads rtl/, tb/, eco/step_limit.patch, eco/convergence_flag.patch and eco/design.json;
+# reads rtl/, tb/, eco/step_limit.patch, eco/convergence_flag.patch, eco/update_path.patch and eco/design.json;
 # writes the revision with the step limit and convergence flag to build/eco/src/ (rtl/, tb/, design.json),
 # and its bench vectors to tests/cases/eco/
 ECO_SRC := build/eco/src
-ECO_PATCHES := eco/step_limit.patch eco/convergence_flag.patch
+ECO_PATCHES := eco/step_limit.patch eco/convergence_flag.patch eco/update_path.patch
 
 .PHONY: eco-sources eco-vectors eco-vectors-check
 

@@ -1,11 +1,13 @@
 # setup slack of the refiner's update path, from the step registers and from every register to the estimate
 # registers, at the one corner in CORNERS; reads SLACK_ODB, SLACK_SPEF (placement estimates when it is empty) and
-# SLACK_SDC, writes SLACK_OUT
+# the files of SLACK_SDC, writes SLACK_OUT
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(SLACK_ODB)
 set ::clock_tree_built 1
-read_sdc $::env(SLACK_SDC)
+foreach sdc_file $::env(SLACK_SDC) {
+  read_sdc $sdc_file
+}
 set_propagated_clock [all_clocks]
 if {[env_var_exists_and_non_empty SLACK_SPEF]} {
   read_spef $::env(SLACK_SPEF)

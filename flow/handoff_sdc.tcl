@@ -1,5 +1,5 @@
 # stand-alone constraints of one mode, as the timer holds them on the routed block; reads HANDOFF_ODB, the SPEF
-# of each corner in CORNERS (HANDOFF_SPEF_STEM_CORNER.spef) and HANDOFF_SDC, writes HANDOFF_SDC_OUT and the worst
+# of each corner in CORNERS (HANDOFF_SPEF_STEM_CORNER.spef) and the files of HANDOFF_SDC, writes HANDOFF_SDC_OUT and the worst
 # slack of each corner to HANDOFF_SLACK_OUT
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -14,7 +14,9 @@ report_parasitic_annotation
 # nearest the mean clock arrival at every loaded corner. The timer keeps the result as plain commands, with that
 # register's clock pin as reference pin, so that the written file needs none of them.
 set ::clock_tree_built 1
-read_sdc $::env(HANDOFF_SDC)
+foreach sdc_file $::env(HANDOFF_SDC) {
+  read_sdc $sdc_file
+}
 set_propagated_clock [all_clocks]
 
 # slack as read here, for the check that reads the written file back
@@ -36,7 +38,8 @@ if {[regexp -line {^\s*source\s} $constraints]} {
 }
 set out [open $::env(HANDOFF_SDC_OUT) w]
 puts $out "# $::env(DESIGN_NAME) revision $::env(HANDOFF_REVISION), mode $::env(HANDOFF_MODE): written by\
-  flow/handoff_sdc.tcl from constraints/[file tail $::env(HANDOFF_SDC)] on the routed database at corners $::env(CORNERS)"
+  flow/handoff_sdc.tcl from [join [lmap sdc_file $::env(HANDOFF_SDC) {file tail $sdc_file}] " and "] on the routed\
+  database at corners $::env(CORNERS)"
 puts -nonewline $out $constraints
 close $out
 file delete $written

@@ -22,9 +22,10 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# the update path's two-cycle paths (eco/update_path.sdc) exist in this revision only
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/func.sdc", "eco/update_path.sdc"]
 
 [[mode]]
 name = "shift"
