@@ -332,13 +332,16 @@ foreach name $changed {
   dict unset before $name
 }
 
-# legalization of the changed cells, reroute, antennas and fill; with nothing changed, the fill goes back alone
+# legalization of the changed cells, reroute, antennas and fill. With nothing changed, the Metal5 obstructions
+# that the global route setup closed over the memories come out and the fill goes back (ECO 2 on P28: the 12
+# obstructions stayed in the database, and sign-off read 26 Metal5 spacing and short violations against them).
 if {[llength $resized] || [llength $changed]} {
   set reroute {}
   set obstructions {}
   set route_stem $stem
   source $::env(FLOW_SCRIPTS)/reroute_touched.tcl
 } else {
+  source $::env(FLOW_SCRIPTS)/open_memory_interiors.tcl
   filler_placement $::env(FILL_CELLS)
   global_connect
 }
