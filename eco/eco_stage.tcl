@@ -116,16 +116,49 @@ proc distance {net x y} {
   return [expr {$best eq "" ? 1e18 : $best}]
 }
 
+# An input port's own net is left to its buffer, since the base's ports meet logic only through one. A port
+# whose net holds no buffer (res_ready, whose base load is a hold delay cell) gets one at its pin for the patch's
+# loads (ECO 2 on P28: a patch gate on res_ready failed sign-off's port buffer rule, and its wire took 0.11 ns from
+# the base's res_ready paths).
+set ::input_buffers [dict create]
+set ::input_buffer_cells [dict create]
+proc input_buffer_net {port_net} {
+  global prefix new_cells touched
+  if {[dict exists $::input_buffers $port_net]} {
+    return [dict get $::input_buffers $port_net]
+  }
+  set block [ord::get_db_block]
+  set index [dict size $::input_buffers]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] ${prefix}_input_$index]
+  set net [odb::dbNet_create $block ${prefix}_input_net_$index]
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm X] connect $net
+  set pin_box [[lindex [[lindex [$port_net getBTerms] 0] getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set pin_x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - 10000)}]
+  set pin_y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - 10000)}]
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  lappend new_cells $buffer
+  lappend touched $port_net $net
+  dict set ::input_buffers $port_net $net
+  dict set ::input_buffer_cells $buffer 1
+  return $net
+}
+
 # the nearest copy of a signal with a free load, so that no net goes past the fanout limit; a clock takes only
 # leaves, nets that reach a register's clock pin. A data signal without such a copy takes its least loaded copy,
-# and the stage counts it. An input port's own net is left to its buffer, since the base's ports meet logic only
-# through one (ECO 2 on P28: a patch load on res_ready failed sign-off's port buffer rule).
+# and the stage counts it.
 set ::over_fanout {}
 proc nearest_copy {root x y clock} {
   set best ""
   set best_distance 0
   set least ""
   set copies [buffer_tree $root]
+  set ports [$root getBTerms]
+  if {!$clock && [llength $copies] == 1 && [llength $ports] && [[lindex $ports 0] getIoType] eq "INPUT"} {
+    return [input_buffer_net $root]
+  }
   foreach net $copies {
     if {[llength $copies] > 1 && [llength [$net getBTerms]]} {
       continue
@@ -553,7 +586,7 @@ proc place_by_slack {cells} {
   return $worst
 }
 for {set round 0} {$round < 2} {incr round} {
-  puts "eco_stage: slack-driven placement round $round: worst slack through the patch [format %.3f [place_by_slack $new_cells]] ns"
+  puts "eco_stage: slack-driven placement round $round: worst slack through the patch [format %.3f [place_by_slack [lmap inst $new_cells {expr {[dict exists $::input_buffer_cells $inst] ? [continue] : $inst}}]]] ns"
 }
 
 # clock leaves: each new register takes the nearest leaf with room at its final place
