@@ -313,6 +313,55 @@ give the figures.
        compute the revised function. The step limit clamps each candidate step on its own and picks between them
        with the singular register just ahead of the adders.
      - ECO 1 on P27 and P28: 118 patch cells, only the adders' step inputs rewired (record R18).
+   * - C-25
+     - ECO 1's synthesis merged the singular register's pick into the clamps, so the copy of ``singular_q`` passed
+       five patch gates (one an ``sg13g2_inv_1`` on 96 fF) on the way to the Doppler estimate adder: -0.316 ns at
+       slow in the trial sign-off of the revision on P28.
+     - high
+     - The clamped candidates and the pick are kept nets in the step limit patch, so the pick is one multiplexer
+       level behind ``singular_q``, which then has 3 patch loads and needs no copy.
+     - ECO 1 on P28 again (record R19): no path from ``singular_q`` among the worst; the patch's repair reads
+       -0.225 ns in place of -0.391 ns.
+   * - C-26
+     - ECO 1's gradient clamp reads ``gb`` about 700 um from the Doppler estimate adder through gates that have no
+       stronger size (``sg13g2_nand3_1``, ``sg13g2_nand3b_1``, ``sg13g2_o21ai_1``): -0.213 ns at slow on the
+       sign-off extraction after both route ECO passes. Repair on placement estimates did not improve it, with or
+       without the base's own misses left out of setup.
+     - high
+     - The gradient registers load 16 cycles and the azimuth step register 2 cycles before the update, so their
+       paths to the estimate registers have two cycles (``eco/update_path.sdc``). ``sd_newton`` asserts on every
+       such load that no update follows in the next cycle.
+     - The ECO bench passes with the assertion, and fails in every run on it when the azimuth step loads a cycle
+       later. Update path +0.052 ns at slow in E3's sign-off (record R19).
+   * - C-27
+     - ECO 2's patch took the ``res_ready`` port's own net for a load, so the port met logic with no buffer between
+       (trial sign-off of the revision on P28, electrical).
+     - medium
+     - A patch load never takes an input port's own net. Where the port has no buffer (``res_ready``, whose base
+       load is a hold delay cell), the stage puts one at the pin for the patch's loads.
+     - E2 failed on the port once more, with the buffer rule alone; E3's sign-off passes electrical and setup on
+       ``res_ready`` (+0.046 ns; record R19).
+   * - C-28
+     - A route ECO pass that changes nothing leaves the Metal5 obstructions that its global route setup closes over
+       the memories in the database (trial ECO revision on P28: 10 Metal5 spacing and 16 short violations against
+       them in sign-off's routing check).
+     - high
+     - With nothing to change, the pass removes them before the fill goes back.
+     - E2 and E3: both passes of ECO 2 changed nothing, removed the 12 obstructions, and sign-off's routing check
+       passes (record R19).
+   * - C-29
+     - The update path figure came from the flow's own ``6_final.spef``, which read ECO 1's update path at
+       -0.000 ns where the trial sign-off read -0.316 ns.
+     - medium
+     - ``make eco-slack`` times the path on the extraction with sign-off's conventions (``flow/final_timing.tcl``).
+     - E3: +0.052 ns, as sign-off's timing report reads for the same path (record R19).
+   * - C-30
+     - The final-netlist comparison left 8 to 10 of the butterfly's product bits undecided at 20 s a query (ECO 1's
+       check and ECO 2's derivation on P28), and ECO 2's patch rebuilt them.
+     - medium
+     - Comparisons against a final netlist give each query 600 s.
+     - ECO 1's check on P28: all 911 compared points proved; E3: 915 and 1,024 points proved, and ECO 2's patch
+       touches no butterfly bit (record R19).
    * - R3-1
      - The 10 release registers have equal inputs; a flat synthesis merges them into one that drives every reset pin.
      - high

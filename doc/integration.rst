@@ -99,7 +99,7 @@ and fast SPEF on the netlist and the three timing models, each in a session of i
 (part of ``make handoff``) feeds the check damaged copies of the functional SDC (an unknown command, an unknown port,
 a ``source`` of the sign-off procedures, a missing file, a 7.20 ns clock) and fails unless the check rejects each.
 
-.. list-table:: Hand-off of run P19's database (not signed off)
+.. list-table:: Hand-off of the base, run P28's signed-off database
    :header-rows: 1
 
    * - mode
@@ -107,12 +107,12 @@ a ``source`` of the sign-off procedures, a missing file, a 7.20 ns clock) and fa
      - worst hold at slow
      - read check
    * - ``func``
-     - -5.627 ns (the writing session: -5.627 ns)
-     - 0.048 ns (0.048 ns)
+     - 0.0605 ns (the writing session: 0.0605 ns)
+     - 0.0668 ns (0.0668 ns)
      - 810 commands, 526 port delays, no warning
    * - ``shift``
-     - 19.238 ns (19.238 ns)
-     - 0.048 ns (0.048 ns)
+     - 21.2810 ns (21.2810 ns)
+     - 0.0669 ns (0.0669 ns)
      - 806 commands, 526 port delays, no warning
 
 The slack figures show that the views reproduce the constraints. They are not a timing result of the block, which
@@ -228,8 +228,10 @@ clock tree are frozen.
 * The result format change (bit 7) is for the point-cloud packer's owner to approve, and the revision belongs to the
   next stepping.
 * The step limit waits for the customer's closely spaced target tests, so the sample build ships the base.
-* The revision's views are not built yet: its routed database does not exist. ``make handoff`` fails at the
-  revision until it does, after the base's views are complete.
+* The revision's functional constraints add two-cycle paths from the gradient and azimuth step registers to the
+  estimate registers (``eco/update_path.sdc``), which the delivered ``senna_doa_func.sdc`` of the revision carries.
+  They are internal to the block, so the timing models and port budgets are those of the base.
+* The revision's views are made by ``make handoff`` from the flow variant ``eco``, in ``build/handoff/eco/``.
 
 Antenna geometry
 ----------------

@@ -407,3 +407,6 @@ Convergence flag
   flag.
 * The step limit adds no flip-flop, because the singular register already holds the selection from the step load to
   the result. The convergence flag adds exactly two: ``res_data[7]`` and ``STATUS`` bit 2, both constant in the base.
+* The gradient registers load 16 cycles and the azimuth step register 2 cycles before the update that reads them, so
+  their paths through the step limit to the estimate registers are timed over two cycles, and the revision's RTL
+  asserts that neither loads in the cycle before an update.

@@ -12,19 +12,27 @@ The picture shows run P28 after detailed routing, the route repair and the route
 routing view, halved): store column in the north-west with its four channels, FFT banks under the closed
 north-east notch with table A under FFT bank 1, table B in the south-east corner.
 
-**State: the base is signed off; the ECO revision is not.** `signoff run signoff/senna_doa.toml -j 10 --record` on
-run P28 ended in **SIGNOFF PASS** (29 checks passed, `signoff/pending` empty; `runs/reports/signoff_p28.txt`). P28
-is P27's database taken again from its route repair with a route ECO stage that moves a repeater to its weak
-driver and sizes up or buffers drivers over their slew or capacitance limit: setup +0.061 ns at slow, hold
-+0.031 ns at fast, every check of both modes at slow, typical and fast met. The project's own checks pass on P28:
-clock tree at every corner (register skew 0.296 ns at slow), scan flush of all 8 chains, floorplan and four-state
-reset checks. Runs, record R18, gives the figures and the runs behind them.
+**State: both revisions pass sign-off at the same locked limits.**
 
-The ECO revision is not built or signed off, so there is no release 1.0. ECO 1 is rebuilt on P28 with a smaller
-patch (118 cells in place of 207, the estimate adders no longer patched), but its update path still misses setup
-at slow: -0.000 ns on the flow's final extraction (a miss below 1 ps) and -0.33 ns on the route ECO's extraction
-with sign-off's conventions before its last buffer. ECO 2 has not run on P28. Both ECOs routed clean
-and passed the disturbance check on P26 as a trial base (ECO 1: 384 instances, 0.441%; ECO 2: 58, 0.066%).
+* Base: `signoff run signoff/senna_doa.toml -j 10 --record` on run P28 ended in **SIGNOFF PASS** (29 checks passed,
+  `signoff/pending` empty; `runs/reports/signoff_p28.txt`): setup +0.061 ns at slow, hold +0.031 ns at fast, every
+  check of both modes at slow, typical and fast met. A `make signoff` from a clean clone of commit `5a5bd45` with an
+  empty build folder (run P29) rebuilt the base to a final netlist identical to P28's, and its floorplan, four-state
+  reset, clock tree and scan flush checks and its sign-off run (**SIGNOFF PASS**, 30 checks with `record`) passed
+  again.
+* ECO revision (base plus the step limit and the convergence flag, on P28's routed database): `signoff run
+  signoff/senna_doa_eco.toml -j 8 --record` on run E3 ended in **SIGNOFF PASS** (30 checks passed;
+  `runs/reports/signoff_e3.txt`): setup +0.045 ns at slow, hold +0.029 ns at fast, frozen pins, macros, placement,
+  grid and clock tree, and the patched netlist proved equal to the revised RTL. The update path meets 7.30 ns with
+  two-cycle paths from the gradient and azimuth step registers, which load 16 and 2 cycles before the update
+  (`eco/update_path.sdc`, asserted in the RTL on every load). ECO 1 changes 203 instances (0.233%) and ECO 2 48
+  (0.055%), both patches pass their final-netlist proofs, and the revision's 8 chains flush.
+* Hand-off views of both revisions are built (`make handoff`), each with a stand-alone SDC that reads back clean.
+
+Release 1.0 is not declared yet: the two sign-off runs were separate, and one `make signoff` from a clean checkout
+that builds and signs off both revisions has not run at the commit that holds all the fixes. P29 ran the whole
+target at `5a5bd45`; its base part passed, and its ECO part, with the older ECO scripts, was stopped. Runs, record
+R19, gives the runs behind these figures.
 
 ## Targets and results
 
@@ -35,28 +43,32 @@ name P27 from the run before it (flow and sign-off at `5785cf6`, `runs/reports/s
 `44d44c2`, sign-off at `e63be4c`, `runs/reports/signoff_p23.txt`); rows that name P18 are from the earlier run (flow of `817f949`, 8 threads,
 `runs/reports/signoff_p18.txt`); bench, coverage and mutants from the same run.
 
-| target | requirement | measured | run |
-|---|---|---|---|
-| throughput | 256 cycles a detection | 222 cycles | sign-off bench, `test=workload` |
-| refiner iteration | 68 cycles | 65 cycles | sign-off bench, every run |
-| snapshot-buffer loop | 480 cycles | 430 cycles | sign-off bench, every run |
-| descriptor wait | 256 cycles | 65 cycles (66 worst over all runs) | sign-off bench, every run |
-| coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | P18 sign-off, CI |
-| mutants | sign-off bars | 93.3% (28 of 30), control 80% | P18 sign-off, CI |
-| cells at synthesis | about 31,000 (`ROT_LANES` 1 or 2) | 66,794 logic cells with `ROT_LANES` = 1 (71,139 with ties and buffers) | P18 sign-off |
-| utilization over the L | 45% at the start | 44.70% (scan-mapped cells plus macros over the L core) | P12, `scripts/check_utilization.py` |
-| outline | L, notch 40% x 45% | frozen: die 2,390 x 2,390 um, notch x 1,434 to 2,390 um, y 1,314.5 to 2,390 um | synthesis of P4 |
-| store channels | at least 26 um of rows (DR-5) | 86.9 um in 110 um channels | P22, `scripts/check_channels.py` |
-| global routing | no overflow | 0 | P23, P25, P26, P27 (P28 is P27's global route) |
-| scan | 8 chains within 1%, flushed | 8 chains of 899 or 900 flops (0.11% apart); all flush in simulation of the routed netlist | P28, `make scan-flush` |
-| clock tree | leaves of 8, 6 near the revision registers, SRAM pins 0.6 to 1.0 ns early, register skew 0.35 ns at slow, clock pins 150 ps at typical | designed tree of P27, routed in P28: skew 0.296 ns at slow (0.273 typical, 0.289 fast), port registers within 0.140 ns of the mean, SRAM lead 0.781 ns, leaves of 7 at most and 6 near the revision registers, every clock net within 8 loads; sign-off's clock checks pass | P28, `make clock-check` and sign-off |
-| core clock | 7.30 ns at slow, hold at fast | setup +0.061 ns at slow (`u_gather/s_q[2]` to `u_gather/qs_q[29]`), hold +0.031 ns at fast; shift-mode timing and recovery met | P28 sign-off |
-| port skew | sign-off bars | 0.25 ns (clk_core), 0.19 ns (clk_csr) at slow | P18 sign-off |
-| routing | Metal1 to Metal5, no violation | 0 violations, 4.60 m of wire, antennas 0 | P28 sign-off |
-| static drop | 3% per rail | 0.12% (VSS), 0.08% (VDD) on the workload's activity | P28 sign-off |
-| power | reported | 53.0 mW at typical, workload run | P28 sign-off |
-| DRC, LVS | clean | pass (LVS with the SRAMs as the kit's black boxes) | P28 sign-off |
-| slew, capacitance, fanout | sign-off bars | pass | P28 sign-off |
+Rows that name E3 are from the ECO revision's whole sign-off run (ECO 2 stage at `e41a982` on E2's ECO 1, which
+was built at `60466f8` to `2c40897` with the same ECO 1 scripts; sign-off at `e41a982`, `runs/reports/signoff_e3.txt`).
+
+| target | requirement | base | ECO revision | run |
+|---|---|---|---|---|
+| throughput | 256 cycles a detection | 222 cycles | 222 cycles | sign-off bench, `test=workload` (P28, E3) |
+| refiner iteration | 68 cycles | 65 cycles | 65 cycles | sign-off bench, every run |
+| snapshot-buffer loop | 480 cycles | 430 cycles | 430 cycles | sign-off bench, every run |
+| descriptor wait | 256 cycles | 65 cycles (66 worst over all runs) | 65 cycles | sign-off bench, every run |
+| coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | passes | P18 sign-off, CI; E3 sign-off |
+| mutants | sign-off bars | 93.3% (28 of 30), control 80% | passes | P18 sign-off, CI; E3 sign-off |
+| cells at synthesis | about 31,000 (`ROT_LANES` 1 or 2) | 66,794 logic cells with `ROT_LANES` = 1 (71,139 with ties and buffers) | 70,868 in the synthesized revision | P18 sign-off; E3 sign-off |
+| utilization over the L | 45% at the start | 44.70% (scan-mapped cells plus macros over the L core) | base's placement | P12, `scripts/check_utilization.py` |
+| outline | L, notch 40% x 45% | frozen: die 2,390 x 2,390 um, notch x 1,434 to 2,390 um, y 1,314.5 to 2,390 um | unchanged (frozen check) | synthesis of P4; E3 sign-off |
+| store channels | at least 26 um of rows (DR-5) | 86.9 um in 110 um channels | unchanged | P22, `scripts/check_channels.py` |
+| global routing | no overflow | 0 | incremental route of the patch nets | P23, P25, P26, P27 (P28 and P29 give the same global route) |
+| scan | 8 chains within 1%, flushed | 8 chains of 899 or 900 flops (0.11% apart); all flush in simulation of the routed netlist | 8 chains of 899 or 900 with both new flops; all flush | P28, P29 and E3, `make scan-flush` |
+| clock tree | leaves of 8, 6 near the revision registers, SRAM pins 0.6 to 1.0 ns early, register skew 0.35 ns at slow, clock pins 150 ps at typical | designed tree of P27, routed in P28: skew 0.296 ns at slow (0.273 typical, 0.289 fast), port registers within 0.140 ns of the mean, SRAM lead 0.781 ns, leaves of 7 at most and 6 near the revision registers, every clock net within 8 loads; sign-off's clock checks pass | frozen; new flops on leaves of 2 and 5 sinks; skew 0.296 ns at slow (0.273, 0.288), SRAM lead 0.781 ns | P28, P29 and E3, `make clock-check` and sign-off |
+| core clock | 7.30 ns at slow, hold at fast | setup +0.061 ns at slow (`u_gather/s_q[2]` to `u_gather/qs_q[29]`), hold +0.031 ns at fast; shift-mode timing and recovery met | setup +0.045 ns at slow (`u_newton/refine_entry` to `u_newton/gen_lane[0].u_multiply/factor_a_q[47]`), hold +0.029 ns; update path +0.052 ns with its two-cycle paths | P28 and E3 sign-off |
+| ECO disturbance | 1% of instances each | - | ECO 1: 203 of 87,291 (0.233%); ECO 2: 48 of 87,494 (0.055%) | E3, `make eco-disturbance` |
+| port skew | sign-off bars | 0.25 ns (clk_core), 0.19 ns (clk_csr) at slow | clocks check passes | P18 sign-off; E3 sign-off |
+| routing | Metal1 to Metal5, no violation | 0 violations, 4.60 m of wire, antennas 0 | 0 violations, 4.64 m of wire | P28 and E3 sign-off |
+| static drop | 3% per rail | 0.12% (VSS), 0.08% (VDD) on the workload's activity | 0.12% (VSS), 0.08% (VDD) | P28 and E3 sign-off |
+| power | reported | 53.0 mW at typical, workload run | 53.0 mW | P28 and E3 sign-off |
+| DRC, LVS | clean | pass (LVS with the SRAMs as the kit's black boxes) | pass | P28 and E3 sign-off |
+| slew, capacitance, fanout | sign-off bars | pass | pass | P28 and E3 sign-off |
 
 `ROT_LANES` is 1. A second lane adds about 21,000 cells to the refiner and is not needed for throughput. The cell
 count is 2.2 times the plan's 31,000. Most of it is arithmetic that the specification fixes: the refiner's 22-bit
@@ -80,18 +92,19 @@ test, named in its commit. The outline that 45% utilization gave at freeze is fi
 
 ## Sign-off
 
-`signoff run signoff/senna_doa.toml -j 10 --record` on P28 (both modes, slow, typical and fast) ended in SIGNOFF
-PASS. `runs/reports/signoff_p28.txt` holds its result lines, and Runs, record R18, the runs behind it.
+| result | base, P28 (and P29 from a clean checkout) | ECO revision, E3 |
+|---|---|---|
+| configuration | `signoff/senna_doa.toml` | `signoff/senna_doa_eco.toml`, same limits file, `[frozen]` on P28's database |
+| verdict | SIGNOFF PASS, 29 checks (P29: 30 with `record`) | SIGNOFF PASS, 30 checks |
+| pass | lock, design, size, bench, coverage, structure, crossings, equiv, placement, parasitics, electrical, slack, corners, gatesim, grid, antenna, power, mutants, clocks, constrained, exceptions, sdc, macros, ir, routing, rtl, lvs, drc, goals | the same, and frozen |
+| not applicable | frozen, rebuilt, levels, faults, record (written with `--record`) | rebuilt, levels, faults, record (written with `--record`) |
 
-| result on P28 | checks |
-|---|---|
-| pass | lock, design, size, bench, coverage, structure, crossings, equiv, placement, parasitics, electrical, slack, corners, gatesim, grid, antenna, power, mutants, clocks, constrained, exceptions, sdc, macros, ir, routing, rtl, lvs, drc, goals |
-| not applicable | frozen, rebuilt, levels, faults, record |
-
-`signoff/pending` is empty. The project's own checks on P28: `make clock-check` on the routed database passes at
-slow, typical and fast; `make scan-flush` passes; `make flow-checks` and `make x-check` pass in CI. The flow's final
-timing with sign-off's extraction conventions (`make -f Makefile.flow final-timing`) read +0.061 ns at slow and
-+0.031 ns hold at fast, as sign-off does.
+`runs/reports/signoff_p28.txt` and `runs/reports/signoff_e3.txt` hold the result lines, and Runs, records R18 and
+R19, the runs behind them. `signoff/pending` is empty. The project's own checks pass on both revisions:
+`make clock-check` at slow, typical and fast, `make scan-flush`, `make flow-checks` and `make x-check` (base, also in
+CI and in P29), `make eco-disturbance` and `make eco-prove` (ECO revision). The flow's final timing with sign-off's
+extraction conventions (`make -f Makefile.flow final-timing`) read +0.061 ns at slow and +0.031 ns hold at fast on
+P28, as sign-off does.
 
 Two stages work on the routed database, between `route` and `finish`. The route repair
 (`make -f Makefile.flow route-repair`) extracts parasitics in a session of its own, sizes up drivers over their
@@ -103,58 +116,60 @@ where the total negative slack falls. Drivers over their slew or capacitance lim
 the changed cells' nets are rerouted. On P28 it moved one repeater on the gather derotator's path (-0.06 ns to
 +0.06 ns), buffered the slew miss of P27 and sized up one register for its load.
 
+The ECO revision is built on P28's routed database by `make eco-route`. Each patch is derived by comparing the
+revision's synthesized netlist with the start netlist (`eco/derive_patch.py`: simulation signatures, then z3 proofs
+of each candidate and of every compared point, the points beyond a changed module cut compared with the cut's
+revised value), and a scripted stage on the routed database places, sizes and routes only the patch, with every
+other cell and net held (`eco/eco_stage.tcl`, `eco/eco_size.tcl`), followed by two route ECO passes limited to the
+patch's cells. ECO 1 adds 118 patch cells and no register; ECO 2 adds 31 patch cells and the two flops of the flag,
+on existing clock leaves and scan chains.
+
 ## What is closed and what is open
 
 Closed:
 
 * Specification (`spec/senna_doa.rst`), interface (`doc/interface.rst`), implementation plan (`doc/plan.rst`),
   integration notes (`doc/integration.rst`) and review table (`doc/design_review.rst`).
-* Bit-accurate reference model with 37 unit tests; generated bench vectors held to their generator.
+* Bit-accurate reference model with 37 unit tests and the ECO option; generated bench vectors of both revisions held
+  to their generator.
 * RTL of every unit at full size, frozen; unit benches for the front, beam, refiner and register block.
-* Top-level bench, ten runs, all passing; coverage and mutants in CI; the four-state reset check in Icarus
-  (`make x-check`, in CI).
+* Top-level bench, ten runs on the base and twelve on the ECO revision, all passing; coverage and mutants in CI and
+  in both sign-off runs; the four-state reset check in Icarus (`make x-check`, in CI).
 * Constraints for modes `func` and `shift`; the flow SDC bounds `scan_en` and the reset bypass by the shift budget.
 * Flow to GDS as scripted stages, each redone only when its inputs' content changes: floorplan, scan, placement,
   clock tree with the SRAM branch, the split leaves near the revision registers and the clock buffers moved out of
   the store channels, far-fed leaves moved to nearer parents, global routing, detailed routing with antenna
-  repair, repair and sizing on the routed database, fill, GDS.
-* Sign-off of the base: SIGNOFF PASS on P28 with an empty pending list (above). Earlier whole runs on
-  detail-routed databases in both modes (P23, P26, P27) ended in SIGNOFF FAIL; Runs gives their misses.
-* Global routing of the store column (Runs, records R6 to R8): Metal5 over the SRAMs counted by the router, SRAM pin
-  rows on the routing tracks, the pair cells kept in their channels, buffers at the channel mouths for nets and
-  clock wires that leave a channel, a 420 um FFT band, table A beside refine. Overflow 28 (24,592 in P10).
+  repair, repair and sizing on the routed database, fill, GDS. P29 rebuilt P28 from a clean checkout to the same
+  final netlist.
+* Sign-off of the base (P28, and P29 from a clean checkout) and of the ECO revision (E3), both SIGNOFF PASS with an
+  empty pending list. Earlier whole runs (P23, P26, P27 on the base, E1 and E2 on the revision) ended in SIGNOFF
+  FAIL; Runs gives their misses.
+* Both ECOs as patches in `eco/` applied to a copy of the RTL and bench, and as scripted stages on the routed base;
+  their disturbance count (`make eco-disturbance`, seen to fail on a copy with 2% of its instances moved), their
+  final-netlist proofs (`make eco-prove`: 915 and 1,024 compared points proved, none changed), the frozen check and
+  sign-off's equivalence of the revision, and the scan flush of its netlist.
 * The project's own checks, each seen to fail on a bad input: floorplan (including SRAM pins off the tracks),
   utilization, channels, notch, scan chains (`make flow-checks`), clock tree (`make clock-check`), scan flush
-  (`make scan-flush`, `make scan-flush-bad`), four-state reset (`make x-check`).
-* Hand-off views of the base: `make handoff HANDOFF_REVISIONS=base` built every view of P28's database (GDS,
-  abstract LEF, Liberty at slow, typical and fast, netlist, SPEF per corner, SDC for `func` and `shift`). The
-  stand-alone SDC read back clean and gave the writing session's slack (+0.0605 ns setup, +0.0668 ns hold at
-  slow), and each damaged copy failed that check. That run used the database of the second sign-off run; the
-  finish was redone afterwards with the same decisions (Runs, record R18), and the views have not been rebuilt.
+  (`make scan-flush`, `make scan-flush-bad`), four-state reset (`make x-check`), ECO disturbance, and the assertion
+  behind the ECO revision's two-cycle paths (every bench run failed on it with the azimuth step loaded a cycle
+  later).
+* Hand-off views of both revisions (`make handoff`): GDS, abstract LEF, Liberty at slow, typical and fast, netlist,
+  SPEF per corner, and SDC for `func` and `shift`, from P28's and E3's databases. Each stand-alone SDC read back
+  clean and gave the writing session's slack (base +0.0605 ns, revision +0.0449 ns setup at slow), and each damaged
+  copy failed that check.
 
 Open:
 
-* ECO 1 (step limit) on P28: the patch now clamps each candidate step on its own and picks between them with the
-  singular register just ahead of the estimate adders, and the patch derivation keeps the base's adder cells
-  where they compute the revised function (review row C-24): 118 patch cells and a copy of the singular register,
-  in place of 207 cells. With buffers on its long wires the update path reads -0.000 ns at slow on the flow's final extraction
-  (from `u_newton/singular_q_eco1_copy` to `u_newton/u_estimate/d[15]`; 2.663 ns on the base) and -0.33 ns on the
-  route ECO's extraction with sign-off's conventions before its second pass added one more buffer. The gradient
-  register `u_newton/u_combine/gb` lies about 800 um from the Doppler estimate adder. Three attempts
-  are in Runs (records R16 to R18): the first patch (-0.79 ns in a sign-off run on P26), sizing of ECO 1's own
-  cells (-0.66 ns), and the smaller patch with buffers on its long wires (the figures above). No sign-off
-  run has measured it.
-* The equivalence comparison of ECO 1's final netlist with its synthesized netlist (as `make eco-prove` runs it)
-  finds no point that differs but leaves 8 points of the butterfly's product register unproved (base logic that
-  ECO 1 does not touch), so it does not pass (Runs, record R18).
-* ECO 2 (convergence flag), the ECO revision's sign-off (`signoff/senna_doa_eco.toml`), `make eco-prove`, its
-  disturbance check and scan flush on P28, and its hand-off views have not run on P28. Release 1.0 waits for the
-  ECO revision. The quarter-bin Doppler clamp raises the model's worst residual Doppler error on the base accuracy
-  targets from 0.022 to 0.23 bin.
-* `make signoff` from a clean checkout has not run since P28; it would run the route ECO stage once more, since
-  its script changed after P28's finish (Runs, record R18).
+* One `make signoff` from a clean checkout that builds both revisions and passes: P29 ran it at `5a5bd45`, before
+  the ECO fixes of record R19; its base part passed and its ECO part was stopped. Release 1.0 waits for that run.
+* The ECO revision's update path closes with two-cycle paths from the gradient and azimuth step registers
+  (`eco/update_path.sdc`). On one cycle it read -0.213 ns at slow (from `u_newton/u_combine/gb[15]`), because the
+  gradient clamp's gates, which have no stronger size, lie on about 700 um of wire between the gradient registers
+  and the Doppler estimate adder.
 * Mapping the gather derotator ahead of generic synthesis gained 0.48 ns unloaded in a trial, but its equivalence
   proof stayed undecided, so it is not in the flow (record R16). P28 closes that path without it.
+* The quarter-bin Doppler clamp raises the model's worst residual Doppler error on the base accuracy targets from
+  0.022 to 0.23 bin.
 * The plan's cell figure (above).
 * Mutant survivors that leave every port trace unchanged are listed with their reasoning in the run records (Runs,
   record R3).
@@ -187,10 +202,12 @@ the ihp-sg13g2 kit in `$PDK_ROOT`, and the `z3` solver for the ECO patch derivat
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model tests, vector check, four-state reset check, `signoff run --only lock,design,bench,coverage,mutants`, flow through placement, own floorplan checks, `signoff run --early` on the placed database |
-| `make signoff` | every stage to GDS, the own checks, and the whole sign-off run (hours) |
+| `make signoff` | every stage of the base to GDS, its own checks and whole sign-off run, then the ECO revision, its disturbance count, patch proofs, sign-off run, clock check and scan flush (hours) |
+| `make eco-route` | both ECOs on the routed base: sources, synthesis, patches, the ECO stages and their finish and GDS |
+| `make eco-disturbance`, `make eco-prove`, `make eco-slack`, `make eco-signoff` | the ECO revision's disturbance count, final-netlist proofs, update path slack and sign-off run |
 | `make -f Makefile.flow finish` | synthesis to GDS with the repair on the routed database, each stage redone only when its inputs' content changed |
 | `make clock-check`, `make scan-flush`, `make x-check` | the own clock tree, scan flush and four-state checks |
-| `make handoff` | hand-off views from the routed database |
+| `make handoff` | hand-off views of both revisions from their routed databases |
 | `make vectors` | regenerate `tests/cases/bench` from the model |
 
 `.ci/run` calls `make ci`. The build folder is `build/`.
