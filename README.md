@@ -189,8 +189,9 @@ Open:
 | `tests/xcheck/`, `tests/scan/` | the four-state reset check and the scan flush bench |
 | `constraints/` | SDC by mode, and the flow's SDC |
 | `flow/` | ORFS configuration and hooks, by stage |
+| `eco/` | both ECOs: RTL and bench patches, the revision's extra constraints, patch derivation and the ECO stage |
 | `scripts/` | the project's own checks and the layout picture |
-| `signoff/` | sign-off configuration, the locked limits and the pending list |
+| `signoff/` | sign-off configurations of both revisions, the locked limits and the pending list |
 | `runs/` | run table and records; `runs/reports/` holds report excerpts of the last full pass |
 
 ## Tools and commands
