@@ -19,7 +19,8 @@ north-east notch with table A under FFT bank 1, table B in the south-east corner
   check of both modes at slow, typical and fast met. A `make signoff` from a clean clone of commit `5a5bd45` with an
   empty build folder (run P29) rebuilt the base to a final netlist identical to P28's, and its floorplan, four-state
   reset, clock tree and scan flush checks and its sign-off run (**SIGNOFF PASS**, 30 checks with `record`) passed
-  again.
+  again. The same build folder moved to commit `16f5e16` (run P30) reran the route ECO stage and the finish to the
+  same netlist, and the base's checks and sign-off passed once more.
 * ECO revision (base plus the step limit and the convergence flag, on P28's routed database): `signoff run
   signoff/senna_doa_eco.toml -j 8 --record` on run E3 ended in **SIGNOFF PASS** (30 checks passed;
   `runs/reports/signoff_e3.txt`): setup +0.045 ns at slow, hold +0.029 ns at fast, frozen pins, macros, placement,
@@ -30,8 +31,8 @@ north-east notch with table A under FFT bank 1, table B in the south-east corner
 * Hand-off views of both revisions are built (`make handoff`), each with a stand-alone SDC that reads back clean.
 
 Release 1.0 is not declared yet: the two sign-off runs were separate, and one `make signoff` from a clean checkout
-that builds and signs off both revisions has not run at the commit that holds all the fixes. P29 ran the whole
-target at `5a5bd45`; its base part passed, and its ECO part, with the older ECO scripts, was stopped. Runs, record
+that builds and signs off both revisions has not run to its end. P29 (at `5a5bd45`) and P30 (at `16f5e16`) passed
+its base part; their ECO parts were stopped. Runs, record
 R19, gives the runs behind these figures.
 
 ## Targets and results
@@ -160,8 +161,9 @@ Closed:
 
 Open:
 
-* One `make signoff` from a clean checkout that builds both revisions and passes: P29 ran it at `5a5bd45`, before
-  the ECO fixes of record R19; its base part passed and its ECO part was stopped. Release 1.0 waits for that run.
+* One `make signoff` from a clean checkout that builds both revisions and passes: P29 (at `5a5bd45`, before the ECO
+  fixes of record R19) and P30 (at `16f5e16`) passed its base part, and their ECO parts were stopped. Release 1.0
+  waits for that run.
 * The ECO revision's update path closes with two-cycle paths from the gradient and azimuth step registers
   (`eco/update_path.sdc`). On one cycle it read -0.213 ns at slow (from `u_newton/u_combine/gb[15]`), because the
   gradient clamp's gates, which have no stronger size, lie on about 700 um of wire between the gradient registers
