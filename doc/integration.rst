@@ -99,7 +99,7 @@ and fast SPEF on the netlist and the three timing models, each in a session of i
 (part of ``make handoff``) feeds the check damaged copies of the functional SDC (an unknown command, an unknown port,
 a ``source`` of the sign-off procedures, a missing file, a 7.20 ns clock) and fails unless the check rejects each.
 
-.. list-table:: Hand-off of the base, run P28's signed-off database
+.. list-table:: Hand-off of the base, from the signed-off databases of runs P28 and P31 (the same figures)
    :header-rows: 1
 
    * - mode
@@ -196,7 +196,8 @@ Power
   TopMetal2 over the block belongs to the SoC, whose grid must land on every TopMetal1 strap.
 * The block's share of the static drop is 3% per rail, from its TopMetal1 pins to its cells. The drop of the SoC's
   grid down to those pins comes on top and must fit the SoC's own share.
-* Last measured: 0.12% on VSS and 0.08% on VDD at the workload's activity (run P28, sign-off).
+* Last measured: 0.12% on VSS and 0.08% on VDD at the workload's activity (runs P28 and P31, sign-off), in both
+  revisions.
 
 Revision with the step limit and convergence flag
 -------------------------------------------------

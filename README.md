@@ -12,28 +12,32 @@ The picture shows run P28 after detailed routing, the route repair and the route
 routing view, halved): store column in the north-west with its four channels, FFT banks under the closed
 north-east notch with table A under FFT bank 1, table B in the south-east corner.
 
-**State: both revisions pass sign-off at the same locked limits.**
+**State: release 1.0, at commit `6b7f164`.** Both revisions pass sign-off at the same locked limits from one
+`make signoff` of that commit (run P31), with the project's own checks passing on each. Later commits change
+documents only.
 
-* Base: `signoff run signoff/senna_doa.toml -j 10 --record` on run P28 ended in **SIGNOFF PASS** (29 checks passed,
-  `signoff/pending` empty; `runs/reports/signoff_p28.txt`): setup +0.061 ns at slow, hold +0.031 ns at fast, every
-  check of both modes at slow, typical and fast met. A `make signoff` from a clean clone of commit `5a5bd45` with an
-  empty build folder (run P29) rebuilt the base to a final netlist identical to P28's, and its floorplan, four-state
-  reset, clock tree and scan flush checks and its sign-off run (**SIGNOFF PASS**, 30 checks with `record`) passed
-  again. The same build folder moved to commit `16f5e16` (run P30) reran the route ECO stage and the finish to the
-  same netlist, and the base's checks and sign-off passed once more.
-* ECO revision (base plus the step limit and the convergence flag, on P28's routed database): `signoff run
-  signoff/senna_doa_eco.toml -j 8 --record` on run E3 ended in **SIGNOFF PASS** (30 checks passed;
-  `runs/reports/signoff_e3.txt`): setup +0.045 ns at slow, hold +0.029 ns at fast, frozen pins, macros, placement,
-  grid and clock tree, and the patched netlist proved equal to the revised RTL. The update path meets 7.30 ns with
+* Base: **SIGNOFF PASS** (30 checks passed, `record` holding the figures to `runs/signoff.csv`; `signoff/pending`
+  empty): setup +0.061 ns at slow, hold +0.031 ns at fast, every check of both modes at slow, typical and fast met.
+  The final netlist is identical to P28's, and the floorplan, four-state reset, clock tree and scan flush checks
+  pass.
+* ECO revision (base plus the step limit and the convergence flag, on the base's routed database): **SIGNOFF PASS**
+  (31 checks passed, `record` among them): setup +0.045 ns at slow, hold +0.029 ns at fast, frozen pins, macros,
+  placement, grid and clock tree, and the patched netlist proved equal to the revised RTL. The update path meets 7.30 ns with
   two-cycle paths from the gradient and azimuth step registers, which load 16 and 2 cycles before the update
   (`eco/update_path.sdc`, asserted in the RTL on every load). ECO 1 changes 203 instances (0.233%) and ECO 2 48
-  (0.055%), both patches pass their final-netlist proofs, and the revision's 8 chains flush.
-* Hand-off views of both revisions are built (`make handoff`), each with a stand-alone SDC that reads back clean.
+  (0.055%), both patches pass their final-netlist proofs, the revision's 8 chains flush and its clock tree check
+  passes.
+* Hand-off views of both revisions were built by `make handoff` from P31's databases, each with a stand-alone SDC
+  that reads back clean.
 
-Release 1.0 is not declared yet: the two sign-off runs were separate, and one `make signoff` from a clean checkout
-that builds and signs off both revisions has not run to its end. P29 (at `5a5bd45`) and P30 (at `16f5e16`) passed
-its base part; their ECO parts were stopped. Runs, record
-R19, gives the runs behind these figures.
+P31 ran in a clean checkout of `6b7f164` whose build folder held the base stages of P29 (a `make signoff` of
+`5a5bd45` from an empty build folder) and P30. The stage stamps kept every base stage, since no input's content had
+changed since P30, so the base was not rebuilt; the ECO part started from an empty ECO folder and was built in full.
+`make signoff` of `6b7f164` from an empty build folder has not been run. Runs, record R20, gives the run and its
+figures; `runs/reports/signoff_p31.txt` holds its result lines.
+
+P28 and E3 were the runs that first signed off each revision (`runs/reports/signoff_p28.txt`,
+`runs/reports/signoff_e3.txt`); P31 rebuilt the ECO revision to the same netlist and gave the same figures.
 
 ## Targets and results
 
@@ -46,6 +50,11 @@ name P27 from the run before it (flow and sign-off at `5785cf6`, `runs/reports/s
 
 Rows that name E3 are from the ECO revision's whole sign-off run (ECO 2 stage at `e41a982` on E2's ECO 1, which
 was built at `60466f8` to `2c40897` with the same ECO 1 scripts; sign-off at `e41a982`, `runs/reports/signoff_e3.txt`).
+
+The release run P31 (`make signoff` at `6b7f164`) gave the same figures for every row that names P28, P29 or E3: its
+final netlists equal P28's and E3's, both sign-off runs' `record` checks matched the figures in `runs/signoff.csv`
+(setup, hold, power, wire length, cell area, cell count and bench figures), and its own checks gave the same counts
+(`runs/reports/signoff_p31.txt`).
 
 | target | requirement | base | ECO revision | run |
 |---|---|---|---|---|
@@ -93,17 +102,19 @@ test, named in its commit. The outline that 45% utilization gave at freeze is fi
 
 ## Sign-off
 
-| result | base, P28 (and P29 from a clean checkout) | ECO revision, E3 |
+| result | base, P31 (release run) | ECO revision, P31 (release run) |
 |---|---|---|
-| configuration | `signoff/senna_doa.toml` | `signoff/senna_doa_eco.toml`, same limits file, `[frozen]` on P28's database |
-| verdict | SIGNOFF PASS, 29 checks (P29: 30 with `record`) | SIGNOFF PASS, 30 checks |
-| pass | lock, design, size, bench, coverage, structure, crossings, equiv, placement, parasitics, electrical, slack, corners, gatesim, grid, antenna, power, mutants, clocks, constrained, exceptions, sdc, macros, ir, routing, rtl, lvs, drc, goals | the same, and frozen |
-| not applicable | frozen, rebuilt, levels, faults, record (written with `--record`) | rebuilt, levels, faults, record (written with `--record`) |
+| configuration | `signoff/senna_doa.toml` | `signoff/senna_doa_eco.toml`, same limits file, `[frozen]` on the base's routed database |
+| verdict | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
+| pass | lock, design, size, bench, coverage, structure, crossings, equiv, placement, parasitics, electrical, slack, corners, gatesim, grid, antenna, power, mutants, clocks, constrained, exceptions, sdc, macros, ir, routing, rtl, lvs, drc, goals, record | the same, and frozen |
+| not applicable | frozen, rebuilt, levels, faults | rebuilt, levels, faults |
+| earlier passes | P28 (29 checks, `--record`), P29 and P30 (30) | E3 (30 checks, `--record`) |
 
-`runs/reports/signoff_p28.txt` and `runs/reports/signoff_e3.txt` hold the result lines, and Runs, records R18 and
-R19, the runs behind them. `signoff/pending` is empty. The project's own checks pass on both revisions:
-`make clock-check` at slow, typical and fast, `make scan-flush`, `make flow-checks` and `make x-check` (base, also in
-CI and in P29), `make eco-disturbance` and `make eco-prove` (ECO revision). The flow's final timing with sign-off's
+`runs/reports/signoff_p31.txt` holds the result lines of the release run, and `runs/reports/signoff_p28.txt` and
+`runs/reports/signoff_e3.txt` those of the first passes; Runs, records R18 to R20, gives the runs behind them.
+`signoff/pending` is empty. In P31 the project's own checks passed on both revisions: `make clock-check` at slow,
+typical and fast and `make scan-flush` on each, `make flow-checks` and `make x-check` on the base (also in CI), and
+`make eco-disturbance` and `make eco-prove` on the ECO revision. The flow's final timing with sign-off's
 extraction conventions (`make -f Makefile.flow final-timing`) read +0.061 ns at slow and +0.031 ns hold at fast on
 P28, as sign-off does.
 
@@ -142,9 +153,9 @@ Closed:
   the store channels, far-fed leaves moved to nearer parents, global routing, detailed routing with antenna
   repair, repair and sizing on the routed database, fill, GDS. P29 rebuilt P28 from a clean checkout to the same
   final netlist.
-* Sign-off of the base (P28, and P29 from a clean checkout) and of the ECO revision (E3), both SIGNOFF PASS with an
-  empty pending list. Earlier whole runs (P23, P26, P27 on the base, E1 and E2 on the revision) ended in SIGNOFF
-  FAIL; Runs gives their misses.
+* Sign-off of the base and of the ECO revision, both SIGNOFF PASS with an empty pending list, from one `make signoff`
+  of `6b7f164` (P31, release 1.0), after the first passes of P28 and E3. Earlier whole runs (P23, P26, P27 on the
+  base, E1 and E2 on the revision) ended in SIGNOFF FAIL; Runs gives their misses.
 * Both ECOs as patches in `eco/` applied to a copy of the RTL and bench, and as scripted stages on the routed base;
   their disturbance count (`make eco-disturbance`, seen to fail on a copy with 2% of its instances moved), their
   final-netlist proofs (`make eco-prove`: 915 and 1,024 compared points proved, none changed), the frozen check and
@@ -155,15 +166,15 @@ Closed:
   behind the ECO revision's two-cycle paths (every bench run failed on it with the azimuth step loaded a cycle
   later).
 * Hand-off views of both revisions (`make handoff`): GDS, abstract LEF, Liberty at slow, typical and fast, netlist,
-  SPEF per corner, and SDC for `func` and `shift`, from P28's and E3's databases. Each stand-alone SDC read back
-  clean and gave the writing session's slack (base +0.0605 ns, revision +0.0449 ns setup at slow), and each damaged
-  copy failed that check.
+  SPEF per corner, and SDC for `func` and `shift`, from P31's databases (as before from P28's and E3's, whose
+  netlists are the same). Each stand-alone SDC read back clean and gave the writing session's slack (base +0.0605
+  ns, revision +0.0449 ns setup at slow), and each damaged copy failed that check.
 
 Open:
 
-* One `make signoff` from a clean checkout that builds both revisions and passes: P29 (at `5a5bd45`, before the ECO
-  fixes of record R19) and P30 (at `16f5e16`) passed its base part, and their ECO parts were stopped. Release 1.0
-  waits for that run.
+* `make signoff` of the release commit from an empty build folder has not been run. P31 kept the base stages that
+  P29 had built from an empty folder at `5a5bd45` and P30 had redone at `16f5e16`, by their stamps, and built the
+  ECO part in full.
 * The ECO revision's update path closes with two-cycle paths from the gradient and azimuth step registers
   (`eco/update_path.sdc`). On one cycle it read -0.213 ns at slow (from `u_newton/u_combine/gb[15]`), because the
   gradient clamp's gates, which have no stronger size, lie on about 700 um of wire between the gradient registers
