@@ -33,25 +33,88 @@ coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage --out build/signoff-coverage
 
 # every stage to GDS, the project's own checks on the placed and routed design, and the whole sign-off run, then
-# the revision with both ECOs on the routed base with its disturbance count, patch proofs, sign-off run, clock
-# check and scan flush; all parts run, and any failure fails the target
+# the revision with both ECOs on the routed base with its disturbance count, supply grid check, patch proofs,
+# sign-off run, clock check and scan flush. Parts that do not need each other run side by side, at most
+# SIGNOFF_PARTS at once, each with its pinned thread count (flow 8, ECO stages 4, sign-off runs SIGNOFF_JOBS). Every
+# part runs to its end, and any failure fails the target.
 SIGNOFF_OUT := build/signoff/senna_doa
+SIGNOFF_PARTS := 6
+SIGNOFF_JOBS := 4
+SIGNOFF_JOBS_ECO := 8
+SIGNOFF_LOGS := build/signoff_parts
+SIGNOFF_TARGETS := x-check synth eco-synth eco-patch-1 base-flow base-checks base-signoff eco1-route eco-prove-1 \
+  eco2-route eco-prove-2 eco-disturbance eco-supply-grid eco-signoff eco-clock-check eco-scan-flush
 
-.PHONY: signoff
-signoff: finish
-	status=0; \
-	$(MAKE) flow-checks || status=1; \
-	$(MAKE) x-check || status=1; \
-	$(MAKE) clock-check CLOCK_CHECK_ODB=$(FLOW_RESULTS)/6_final.odb || status=1; \
-	$(MAKE) scan-flush || status=1; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
-	if $(MAKE) eco-route; then \
-	  for target in eco-disturbance eco-prove eco-signoff; do $(MAKE) $$target || status=1; done; \
-	  $(MAKE) clock-check CLOCK_CHECK_ODB=$(ECO_RESULTS_2)/6_final.odb CLOCK_CHECK_NAME=clock_tree_eco || status=1; \
-	  $(MAKE) scan-flush SCAN_NETLIST=$(ECO_RESULTS_2)/6_final.v SCAN_CHAINS=$(ECO_RESULTS_2)/scan_chains.txt \
-	    SCAN_BUILD=build/scan_flush_eco || status=1; \
-	else status=1; fi; \
+.PHONY: signoff $(addprefix signoff-part-,$(SIGNOFF_TARGETS))
+
+signoff:
+	rm -rf $(SIGNOFF_LOGS)
+	mkdir -p $(SIGNOFF_LOGS)
+	$(MAKE) --keep-going --jobs $(SIGNOFF_PARTS) $(addprefix signoff-part-,$(SIGNOFF_TARGETS))
+
+# $(1) part, $(2) its commands: the output goes to the part's log, its verdict and minutes to the make log
+define SIGNOFF_PART
+	@mkdir -p $(SIGNOFF_LOGS); start=$$(date +%s); echo "signoff part $(1): started $$(date -u '+%F %T')"; \
+	( $(2) ) > $(SIGNOFF_LOGS)/$(1).log 2>&1; status=$$?; \
+	minutes=$$(( ($$(date +%s) - start + 30) / 60 )); \
+	if [ $$status -eq 0 ]; then verdict=PASS; else verdict=FAIL; fi; \
+	echo "signoff part $(1): $$verdict in $$minutes min, log $(SIGNOFF_LOGS)/$(1).log"; \
 	exit $$status
+endef
+
+signoff-part-x-check:
+	$(call SIGNOFF_PART,x-check,$(MAKE) x-check)
+
+signoff-part-synth:
+	$(call SIGNOFF_PART,synth,$(MAKE) synth)
+
+signoff-part-eco-synth:
+	$(call SIGNOFF_PART,eco-synth,$(MAKE) eco-synth)
+
+signoff-part-eco-patch-1: signoff-part-synth signoff-part-eco-synth
+	$(call SIGNOFF_PART,eco-patch-1,$(MAKE) $(ECO_WORK)/eco1.json)
+
+signoff-part-base-flow: signoff-part-synth
+	$(call SIGNOFF_PART,base-flow,$(MAKE) finish)
+
+signoff-part-base-checks: signoff-part-base-flow
+	$(call SIGNOFF_PART,base-checks,status=0; \
+	  $(MAKE) flow-checks || status=1; \
+	  $(MAKE) clock-check CLOCK_CHECK_ODB=$(FLOW_RESULTS)/6_final.odb || status=1; \
+	  $(MAKE) scan-flush || status=1; \
+	  exit $$status)
+
+signoff-part-base-signoff: signoff-part-base-flow
+	$(call SIGNOFF_PART,base-signoff,signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT))
+
+signoff-part-eco1-route: signoff-part-base-flow signoff-part-eco-patch-1
+	$(call SIGNOFF_PART,eco1-route,$(MAKE) $(ECO_RESULTS_1)/6_final.odb)
+
+signoff-part-eco-prove-1: signoff-part-eco1-route
+	$(call SIGNOFF_PART,eco-prove-1,$(MAKE) eco-prove-1)
+
+signoff-part-eco2-route: signoff-part-eco1-route
+	$(call SIGNOFF_PART,eco2-route,$(MAKE) eco-route)
+
+signoff-part-eco-prove-2: signoff-part-eco2-route
+	$(call SIGNOFF_PART,eco-prove-2,$(MAKE) eco-prove-2)
+
+signoff-part-eco-disturbance: signoff-part-eco2-route
+	$(call SIGNOFF_PART,eco-disturbance,$(MAKE) eco-disturbance)
+
+signoff-part-eco-supply-grid: signoff-part-eco2-route
+	$(call SIGNOFF_PART,eco-supply-grid,$(MAKE) eco-supply-grid)
+
+signoff-part-eco-signoff: signoff-part-eco2-route
+	$(call SIGNOFF_PART,eco-signoff,$(MAKE) eco-signoff SIGNOFF_JOBS=$(SIGNOFF_JOBS_ECO))
+
+signoff-part-eco-clock-check: signoff-part-eco2-route
+	$(call SIGNOFF_PART,eco-clock-check,$(MAKE) clock-check CLOCK_CHECK_ODB=$(ECO_RESULTS_2)/6_final.odb \
+	  CLOCK_CHECK_NAME=clock_tree_eco)
+
+signoff-part-eco-scan-flush: signoff-part-eco2-route
+	$(call SIGNOFF_PART,eco-scan-flush,$(MAKE) scan-flush SCAN_NETLIST=$(ECO_RESULTS_2)/6_final.v \
+	  SCAN_CHAINS=$(ECO_RESULTS_2)/scan_chains.txt SCAN_BUILD=build/scan_flush_eco)
 
 # what CI runs on every landing
 ci: model-test vectors-check eco-vectors-check x-check function ci-flow

@@ -22,7 +22,8 @@ ECO_STAGE_TCL := $(FLOW_ROOT)/eco/eco_stage.tcl
 ECO_STAGE_FILES := $(ECO_STAGE_TCL) $(FLOW_ROOT)/eco/eco_size.tcl \
   $(addprefix $(FLOW_ROOT)/flow/,route_extract.tcl route_eco.tcl reroute_touched.tcl)
 
-.PHONY: eco-sources-1 eco-synth eco-patch eco-route eco-disturbance eco-disturbance-bad eco-prove eco-signoff eco-slack
+.PHONY: eco-sources-1 eco-synth eco-patch eco-route eco-disturbance eco-disturbance-bad eco-supply-grid \
+  eco-supply-grid-bad eco-prove eco-prove-1 eco-prove-2 eco-signoff eco-slack
 
 # ECO 1 alone: the step limit patch on a copy of the RTL, as eco/sources.mk applies it
 eco-sources-1: $(ECO_SOURCE_1)/rtl/sd_newton.sv
@@ -127,6 +128,33 @@ eco-disturbance-bad:
 	  echo "eco-disturbance-bad: the moved copy was not rejected (exit $$status)"; exit 1; fi
 	@echo "eco-disturbance-bad: the moved copy failed the check"
 
+# the supply grid, which sign-off's frozen check holds on TopMetal1 only: every special wire and via of the supply
+# nets on every layer, and the supply pins, of ECO 1 and of the revision against the base; any shape added,
+# removed, moved or resized fails
+GRID_LIST = GRID_ODB=$(1) GRID_OUT=$(2) $(3) openroad -no_init -exit $(FLOW_ROOT)/scripts/supply_grid_list.tcl
+GRID_CHECK = $(FLOW_PYTHON) scripts/supply_grid_check.py
+
+eco-supply-grid: $(ECO_RESULTS_1)/6_final.odb $(ECO_RESULTS_2)/6_final.odb
+	mkdir -p $(ECO_WORK)
+	$(call GRID_LIST,$(ECO_BASE)/6_final.odb,$(ECO_WORK)/grid_base.txt)
+	$(call GRID_LIST,$(ECO_RESULTS_1)/6_final.odb,$(ECO_WORK)/grid_eco1.txt)
+	$(call GRID_LIST,$(ECO_RESULTS_2)/6_final.odb,$(ECO_WORK)/grid_eco2.txt)
+	status=0; \
+	$(GRID_CHECK) --label "ECO 1" --start $(ECO_WORK)/grid_base.txt --result $(ECO_WORK)/grid_eco1.txt || status=1; \
+	$(GRID_CHECK) --label "ECO revision" --start $(ECO_WORK)/grid_base.txt --result $(ECO_WORK)/grid_eco2.txt \
+	  || status=1; \
+	exit $$status
+
+# the base with one TopMetal1 strap moved and one via removed must fail the check itself (exit 1)
+eco-supply-grid-bad:
+	test -s $(ECO_WORK)/grid_base.txt || { echo "eco-supply-grid-bad: run eco-supply-grid first"; exit 1; }
+	$(call GRID_LIST,$(ECO_BASE)/6_final.odb,$(ECO_WORK)/grid_damaged.txt,GRID_DAMAGE=1)
+	$(GRID_CHECK) --label "damaged copy" --start $(ECO_WORK)/grid_base.txt --result $(ECO_WORK)/grid_damaged.txt \
+	  | tee $(ECO_WORK)/grid_bad.log; status=$${PIPESTATUS[0]}; \
+	if [ $$status -ne 1 ] || ! grep -qx 'supply_grid_check: FAIL' $(ECO_WORK)/grid_bad.log; then \
+	  echo "eco-supply-grid-bad: the damaged copy was not rejected (exit $$status)"; exit 1; fi
+	@echo "eco-supply-grid-bad: the damaged copy failed the check"
+
 # setup slack of the update path at slow, on the extracted parasitics of the base and of each revision
 # $(1) name, $(2) results, $(3) constraints beside the functional mode's
 # The flow's own 6_final.spef read ECO 1's update path 0.3 ns better than sign-off (P28), so the path is timed on
@@ -152,10 +180,16 @@ ECO_PROVE = $(FLOW_PYTHON) eco/derive_patch.py --reference $(2)/6_final.v --revi
   --summary $(ECO_WORK)/$(1)_check.txt \
   && grep -q '^derive_patch: 0 compared points changed' $(ECO_WORK)/$(1)_check.txt
 
-eco-prove: $(ECO_RESULTS_1)/6_final.odb $(ECO_RESULTS_2)/6_final.odb
+eco-prove: eco-prove-1 eco-prove-2
+
+eco-prove-1: $(ECO_RESULTS_1)/6_final.odb
 	mkdir -p $(ECO_WORK)
 	$(call ECO_PROVE,eco1,$(ECO_RESULTS_1))
+
+eco-prove-2: $(ECO_RESULTS_2)/6_final.odb
+	mkdir -p $(ECO_WORK)
 	$(call ECO_PROVE,eco2,$(ECO_RESULTS_2))
 
+SIGNOFF_JOBS ?= 4
 eco-signoff: $(ECO_RESULTS_2)/6_final.gds
-	signoff run $(ECO_SIGNOFF) --out $(ECO_SIGNOFF_OUT)
+	signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT)

@@ -8,6 +8,12 @@ patience = 3
 [decks]
 extra_rules = false
 
+# Power and drop are taken over the workload run's loaded span, from its first snapshot beat to its last result.
+# The table load through the register port before the first beat is left out, since it is not full-load activity.
+[power]
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 

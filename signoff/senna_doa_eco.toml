@@ -13,6 +13,12 @@ eco = "build/flow/orfs/results/ihp-sg13g2/senna_doa/eco"
 [decks]
 extra_rules = false
 
+# Power and drop are taken over the workload run's loaded span, from its first snapshot beat to its last result.
+# The table load through the register port before the first beat is left out, since it is not full-load activity.
+[power]
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
@@ -36,9 +42,11 @@ synth = "$eco/1_2_yosys.v"
 odb = "$eco/6_final.odb"
 gds = "$eco/6_final.gds"
 
-# The revision starts from the base's routed database. Pins, macros, every placed cell, the power grid's top layer
-# and the clock tree stay as they are. The patches only add cells (eco1_*, eco2_*), which no kept item forbids;
-# the grid's Metal5 straps share their layer with signal wires and are not held here.
+# The revision starts from the base's routed database. Pins, macros, every placed cell, the supply grid's TopMetal1
+# straps with their TopVia1 vias, and the clock tree stay as they are. The patches only add cells (eco1_*, eco2_*),
+# which no kept item forbids. A layer here is compared wire by wire, so the grid's Metal1 rails, its via stacks and
+# the memories' Metal5 straps, which share their layers with the patches' signal wires, cannot be held here:
+# make eco-supply-grid compares every supply shape and via on every layer, and the supply pins, with the base's.
 [frozen]
 start = "$base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
