@@ -150,6 +150,21 @@ scan-flush-bad:
 	done
 	@echo "scan-flush-bad: every damaged copy failed the flush"
 
+# power by unit and kind, clock network by role and level, and the share of register clock edges that the gates
+# stop, from a sign-off run's power table and activity (POWER_SIGNOFF, its output folder) and its database
+POWER_SIGNOFF ?= build/signoff/senna_doa
+POWER_ODB ?= $(FLOW_RESULTS)/6_final.odb
+POWER_BUILD ?= build/power_split
+
+.PHONY: power-split
+power-split:
+	mkdir -p $(POWER_BUILD)
+	ODB=$(POWER_ODB) OUT=$(POWER_BUILD)/clock_network.tsv openroad -no_init -exit scripts/clock_network_list.tcl
+	$(PYTHON) scripts/power_split.py $(POWER_SIGNOFF)/power/instances.tsv $(POWER_BUILD)/clock_network.tsv \
+	  $(POWER_SIGNOFF)/report.json | tee $(POWER_BUILD)/split.txt
+	$(PYTHON) scripts/gate_share.py $(POWER_SIGNOFF)/activity/activity.tcl $(POWER_BUILD)/clock_network.tsv \
+	  $(POWER_SIGNOFF)/report.json | tee $(POWER_BUILD)/gate_share.txt
+
 # the revision with both ECOs: patched sources and their vectors
 include eco/sources.mk
 

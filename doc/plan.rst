@@ -208,3 +208,150 @@ activity of 0.2. With activity propagated from the inputs it read 403 mW and a 1
 by the east core edge. The workload's activity at sign-off decides which estimate holds. It needs extracted parasitics, so it waits
 for detailed routing. On the placed database of run P10 the flow's check reads 184 mW and 0.56% on VSS at the fast
 corner with uniform activity.
+
+Power at full load
+------------------
+
+Power is taken at typical over the workload run's loaded span, from the first snapshot beat to the last result
+(one detection every 222 cycles), as sign-off reads it. Run P32 reads 67.04 mW there. The next revision of the
+base aims at 15% less, 56.98 mW or below, with the same function, pins, outline, memories and throughput. Figures
+below come from P32's sign-off power table, split by ``scripts/power_split.py`` over the clock-network list of
+``scripts/clock_network_list.tcl``. Sign-off counts every cell whose output carries a clock as clock power, so
+clock wires and the register clock-pin load are clock power, while each register's own clock-pin energy is
+register power.
+
+.. list-table:: Power by unit and kind, mW (P32)
+   :header-rows: 1
+
+   * - unit
+     - clock cells
+     - registers
+     - combinational
+     - SRAM
+     - total
+   * - ``u_fft``
+     - 0.05
+     - 7.12
+     - 6.21
+     - 10.99
+     - 24.37
+   * - top level (the tree builder's buffers, pads and shared trunk; port buffers)
+     - 16.38
+     - 0
+     - 0.60
+     - 0
+     - 16.98
+   * - ``u_newton``
+     - 0.23
+     - 6.10
+     - 7.72
+     - 0
+     - 14.06
+   * - ``u_snapbuf``
+     - 0.44
+     - 1.08
+     - 2.67
+     - 0
+     - 4.19
+   * - ``u_sincos``
+     - 0.05
+     - 0.50
+     - 0.12
+     - 1.66
+     - 2.32
+   * - ``u_store``
+     - 0.04
+     - 0.08
+     - 0.45
+     - 1.74
+     - 2.31
+   * - ``u_gather``
+     - 0.10
+     - 0.60
+     - 0.75
+     - 0
+     - 1.45
+   * - other units
+     - 0.22
+     - 1.04
+     - 0.10
+     - 0
+     - 1.36
+   * - block
+     - 17.52
+     - 16.52
+     - 18.62
+     - 14.39
+     - 67.04
+
+Clock network
+~~~~~~~~~~~~~
+
+* The tree has 3,257 cells: 682 trunk buffers, 1,633 leaves, 8 SRAM taps, 523 balancing pads, 262 dummy loads, 148
+  clock gates and the test clock mux. The tree builder used ``sg13g2_buf_16`` at every level, so a leaf of 6
+  registers has an output slew of 70 ps or less at typical, where 150 ps is allowed.
+* Leaves draw 8.39 mW, trunk 6.44 mW, pads 1.71 mW, dummy loads 0.41 mW, gates 0.36 mW and taps 0.21 mW. A free
+  ``buf_16`` leaf takes 26 uW, of which 20 uW is its own internal power.
+* 11.76 mW is on the free tree and 5.76 mW behind the gates. The 189 free leaves sit at level 19, behind 10 pads
+  each, because the gated branches are 2 to 4 levels deeper.
+* The gates stop 76.0% of the register clock edges over the loaded span. The 1,027 free ``clk_core`` registers
+  (738 of them in ``u_fft``) carry 14.4% of the register-edges and draw 8.19 mW; the 6,163 gated registers draw 8.32
+  mW.
+
+Memories
+~~~~~~~~
+
+* FFT bank 1 draws 5.98 mW and bank 0 5.01 mW, table B 1.56 mW, table A 0.09 mW and each store bank 0.22 mW. The
+  report gives one figure for each macro, not one for each port.
+* Per detection, bank 0 takes 65 reads and 97 writes on port A and 64 reads and 96 writes on port B, and bank 1 96
+  reads and 96 writes on each port (counts from the bench's workload run on the RTL). Stage 5's 64 writes to bank 0
+  are overwritten by stage 1 of the next detection before any read.
+* Every wrapper ties the read enable to the inverse of the write enable, so an idle macro with its read enable high
+  is charged about 0.3 pJ a clock by the kit's model.
+
+Measures
+~~~~~~~~
+
+Gains are estimates from P32's table and the kit's typical Liberty; only a sign-off run of the rebuilt block
+measures them. 15% of 67.04 mW is 10.06 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - measure
+     - expected gain
+     - cost and risk
+   * - Clock buffers sized for their loads after the tree is built: leaves to the smallest buffer within 135 ps at
+       typical, trunk behind the gates and free trunk to ``buf_4`` or more within 75 ps; then the branches are
+       balanced again and the SRAM taps hung again
+     - 8.0 to 8.9 mW (5.7 mW of it on the free tree, whatever the gates' enables)
+     - insertion delay +0.53 ns and skew 0.235 ns at slow in a trial on the clock-tree database; SRAM lead 0.97 ns
+       against 1.0 ns; gate-enable setup 0.24 ns worse; leaves near the revision registers sized for one more sink
+   * - The free ``u_fft`` registers (701 bits: butterfly operands, products, results, powers, peak candidates,
+       snapshot sample, step fields) behind about 10 gates enabled by their stage's registered valid bit
+     - 1.3 to 2.1 mW
+     - new gates join the hand-built tree; enables from registers only; an assertion on each enable, since no
+       output shows it
+   * - No bank-0 access for stage 5's writes; ring arbitration keeps the original write slot
+     - 1.2 mW
+     - one register carries the write's liveness, so the enable depth stays as it is
+   * - The snapshot buffer's refine read index held outside the 32 read cycles of each iteration
+     - 0.65 to 0.9 mW
+     - the index feeds the revision's worst path, so it is held by a multiplexer and keeps its clock
+   * - Read enable low while a macro is idle
+     - 0.43 mW
+     - one gate on each read enable
+   * - Store write data only to the writing bank; FFT write data only on a writing port
+     - 0.5 mW
+     - about 160 gates; the store's cells lie in the 39%-dense channels
+   * - Dummy loads of the tree builder removed or made smaller
+     - 0.4 mW
+     - each changes its net's delay by a few ps
+
+* The first three measures give 10.5 to 11.4 mW (15.7 to 17%), and all seven 12.7 to 13.9 mW.
+* Each measure is judged on a placed or clock-tree database with the workload's activity before routing, and kept
+  only where it gains.
+* Every RTL measure leaves each output cycle for cycle as it was: a load that a gate removes is one whose value no
+  later cycle reads before it is loaded again. The two ECO patches must still apply without fuzz.
+* Not taken: folding FFT stage 5 into stage 4 (2.0 mW, about 2,000 cells, with a new peak schedule), and holding the
+  refiner's scale and combine inputs outside their windows (0.3 mW at most, on the revision's worst path).
