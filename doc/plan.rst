@@ -294,9 +294,9 @@ Clock network
   ``buf_16`` leaf takes 26 uW, of which 20 uW is its own internal power.
 * 11.76 mW is on the free tree and 5.76 mW behind the gates. The 189 free leaves sit at level 19, behind 10 pads
   each, because the gated branches are 2 to 4 levels deeper.
-* The gates stop 76.0% of the register clock edges over the loaded span. The 1,027 free ``clk_core`` registers
-  (738 of them in ``u_fft``) carry 14.4% of the register-edges and draw 8.19 mW; the 6,163 gated registers draw 8.32
-  mW.
+* The gates stop 76.0% of the register clock edges over the loaded span (edges of every register over every root
+  clock edge). The 1,027 free ``clk_core`` registers (738 of them in ``u_fft``) take 14.4% of those edges and draw
+  8.19 mW; the 6,163 gated registers take the other 9.6% and draw 8.32 mW.
 
 Memories
 ~~~~~~~~
@@ -323,17 +323,20 @@ measures them. 15% of 67.04 mW is 10.06 mW.
      - cost and risk
    * - Clock buffers sized for their loads after the tree is built: leaves to the smallest buffer within 135 ps at
        typical, trunk behind the gates and free trunk to ``buf_4`` or more within 75 ps; then the branches are
-       balanced again and the SRAM taps hung again
-     - 8.0 to 8.9 mW (5.7 mW of it on the free tree, whatever the gates' enables)
-     - insertion delay +0.53 ns and skew 0.235 ns at slow in a trial on the clock-tree database; SRAM lead 0.97 ns
-       against 1.0 ns; gate-enable setup 0.24 ns worse; leaves near the revision registers sized for one more sink
+       balanced again and the SRAM taps hung again, each at the net nearest 0.8 ns ahead, with a pad of its own
+       where no net lies within 0.7 to 0.9 ns
+     - 8.0 to 8.9 mW of clock cells (5.7 mW of it on the free tree as it is now)
+     - insertion delay +0.53 ns and skew 0.235 ns at slow in a trial on the clock-tree database, whose SRAM lead of
+       0.97 ns (taps not hung again) leaves no margin to 1.0 ns; gate-enable setup 0.24 ns worse; a slower leaf
+       slew raises the registers' own clock-pin energy, so the gain is read over every group; leaves near the
+       revision registers sized for one more sink, since ECO 2's two flops join two different leaves
    * - The free ``u_fft`` registers (701 bits: butterfly operands, products, results, powers, peak candidates,
        snapshot sample, step fields) behind about 10 gates enabled by their stage's registered valid bit
-     - 1.3 to 2.1 mW
-     - new gates join the hand-built tree; enables from registers only; an assertion on each enable, since no
-       output shows it
+     - 1.3 mW after the clock buffers are sized (2.1 mW with today's leaves, whose power the gates would also stop)
+     - new gates join the hand-built tree with ``scan_en`` as their test enable; enables from registers only; an
+       assertion on each enable, since no output shows it
    * - No bank-0 access for stage 5's writes; ring arbitration keeps the original write slot
-     - 1.2 mW
+     - 1.0 to 1.2 mW (64 writes of about 25 pJ a detection)
      - one register carries the write's liveness, so the enable depth stays as it is
    * - The snapshot buffer's refine read index held outside the 32 read cycles of each iteration
      - 0.65 to 0.9 mW
@@ -343,12 +346,19 @@ measures them. 15% of 67.04 mW is 10.06 mW.
      - one gate on each read enable
    * - Store write data only to the writing bank; FFT write data only on a writing port
      - 0.5 mW
-     - about 160 gates; the store's cells lie in the 39%-dense channels
+     - 350 to 610 AND gates (one for each bit at each pair's feed or at each bank, and 96 on the FFT ports); the
+       store's cells lie in the 39%-dense channels
    * - Dummy loads of the tree builder removed or made smaller
      - 0.4 mW
      - each changes its net's delay by a few ps
 
-* The first three measures give 10.5 to 11.4 mW (15.7 to 17%), and all seven 12.7 to 13.9 mW.
+* The first three measures give 10.3 to 11.4 mW (15.4 to 17.0%), and all seven 12.3 to 13.6 mW (18.3 to 20.3%).
+  The low end clears the target by 0.2 mW, so every measure that gains in its trial is kept.
+* The clock buffer trial is repeated on the tree as it stands after the RTL measures, since those put 701 of the
+  1,027 free registers behind gates, and the SRAM lead, skew and hold are read at slow and fast on routed
+  parasitics before the base is signed off.
+* A deeper tree moves the clock arrival at the port registers, which the port budgets count from; the integration
+  notes give the new insertion delay.
 * Each measure is judged on a placed or clock-tree database with the workload's activity before routing, and kept
   only where it gains.
 * Every RTL measure leaves each output cycle for cycle as it was: a load that a gate removes is one whose value no
