@@ -3,6 +3,11 @@ module sd_fft_butterfly
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        operand_load,
+  input  logic        product_load,
+  input  logic        result_load,
+  input  logic        power_load,
   input  sample_t     a_operand,
   input  sample_t     b_operand,
   input  logic [4:0]  twiddle_index,
@@ -27,6 +32,10 @@ module sd_fft_butterfly
   logic signed [17:0] difference_up_i;
   logic signed [17:0] difference_up_q;
   sample_t            last_b;
+  logic               operand_clk;
+  logic               product_clk;
+  logic               result_clk;
+  logic               power_clk;
 
   sample_t            half_q;
   sample_t            half_delay_q;
@@ -126,7 +135,14 @@ module sd_fft_butterfly
   assign last_b.q = last_stage_scale(difference_q, difference_down_q, difference_up_q, a_operand.q > b_operand.q);
 
   // multiplier operands: the twiddle rotation, or in the last stage the squares of both results
-  always_ff @(posedge clk or negedge rst_n) begin
+  sd_clock_gate u_operand_gate (
+    .clk(clk),
+    .enable(operand_load),
+    .test_enable(scan_en),
+    .gated_clk(operand_clk)
+  );
+
+  always_ff @(posedge operand_clk or negedge rst_n) begin
     if (!rst_n) begin
       half_q <= '0;
       last_stage_q <= 1'b0;
@@ -160,7 +176,14 @@ module sd_fft_butterfly
   end
 
   // products, 17 x 16 bits with registered inputs and outputs
-  always_ff @(posedge clk or negedge rst_n) begin
+  sd_clock_gate u_product_gate (
+    .clk(clk),
+    .enable(product_load),
+    .test_enable(scan_en),
+    .gated_clk(product_clk)
+  );
+
+  always_ff @(posedge product_clk or negedge rst_n) begin
     if (!rst_n) begin
       half_delay_q <= '0;
       last_stage_delay_q <= 1'b0;
@@ -194,15 +217,35 @@ module sd_fft_butterfly
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  sd_clock_gate u_result_gate (
+    .clk(clk),
+    .enable(result_load),
+    .test_enable(scan_en),
+    .gated_clk(result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
     if (!rst_n) begin
       a_result_q <= '0;
       b_result_q <= '0;
-      a_power_q <= '0;
-      b_power_q <= '0;
     end else begin
       a_result_q <= half_delay_q;
       b_result_q <= b_next;
+    end
+  end
+
+  sd_clock_gate u_power_gate (
+    .clk(clk),
+    .enable(power_load),
+    .test_enable(scan_en),
+    .gated_clk(power_clk)
+  );
+
+  always_ff @(posedge power_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a_power_q <= '0;
+      b_power_q <= '0;
+    end else begin
       a_power_q <= rotated_i[31:0];
       b_power_q <= rotated_q[31:0];
     end
@@ -212,5 +255,23 @@ module sd_fft_butterfly
   assign b_result = b_result_q;
   assign a_power = a_power_q;
   assign b_power = b_power_q;
+
+  // operands and products hold unless their step is valid
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert ($past(operand_load) || half_q == $past(half_q) && last_stage_q == $past(last_stage_q));
+      assert ($past(product_load) || half_delay_q == $past(half_delay_q));
+      assert ($past(product_load) || last_stage_delay_q == $past(last_stage_delay_q) && last_b_q == $past(last_b_q));
+    end
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : gen_hold
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        assert ($past(operand_load) || x_q[k] == $past(x_q[k]) && y_q[k] == $past(y_q[k]));
+        assert ($past(product_load) || product_q[k] == $past(product_q[k]));
+      end
+    end
+  end
 
 endmodule
