@@ -55,8 +55,10 @@ module sd_fft
   logic       step5_valid_q;
   logic       write_valid_q;
   logic       snap_load_q;
+  logic       result_load_q;
   logic       power_load_q;
   logic       last_write_q;
+  logic       write0_live_q;
   logic       read_clk;
   logic       step1_clk;
   logic       step2_clk;
@@ -185,8 +187,10 @@ module sd_fft
       step5_valid_q <= 1'b0;
       write_valid_q <= 1'b0;
       snap_load_q <= 1'b0;
+      result_load_q <= 1'b0;
       power_load_q <= 1'b0;
       last_write_q <= 1'b0;
+      write0_live_q <= 1'b0;
     end else begin
       read_valid_q <= read_next && !clear;
       step1_valid_q <= read_valid_q && !clear;
@@ -196,8 +200,10 @@ module sd_fft
       step5_valid_q <= step4_valid_q && !clear;
       write_valid_q <= step5_valid_q && !clear;
       snap_load_q <= read_valid_q && !clear && read_q.stage == 3'd0;
+      result_load_q <= step4_valid_q && !clear && step4_q.stage != 3'(LAST_STAGE);
       power_load_q <= step4_valid_q && !clear && step4_q.stage == 3'(LAST_STAGE);
       last_write_q <= power_load_q && !clear;
+      write0_live_q <= step5_valid_q && !clear && step5_q.stage[0] && step5_q.stage != 3'(LAST_STAGE);
     end
   end
 
@@ -383,7 +389,7 @@ module sd_fft
     .scan_en(scan_en),
     .operand_load(step3_valid_q),
     .product_load(step4_valid_q),
-    .result_load(step5_valid_q),
+    .result_load(result_load_q),
     .power_load(power_load_q),
     .a_operand(a_operand_q),
     .b_operand(b_operand_q),
@@ -395,7 +401,9 @@ module sd_fft
     .b_power(b_power)
   );
 
-  // bank ports; stage s reads bank s mod 2 and writes the other
+  // Bank ports; stage s reads bank s mod 2 and writes the other. Stage 5's writes to bank 0 leave the macro idle,
+  // since stage 1 of the next detection overwrites them before any read. They still hold off the ring in their
+  // cycles, so that descriptor timing stays as it was.
   assign read0 = read_valid_q && read_q.stage != 3'd0 && !read_q.stage[0];
   assign read1 = read_valid_q && read_q.stage[0];
   assign write0 = write_valid_q && !write_bank_q;
@@ -403,8 +411,8 @@ module sd_fft
   assign ring_grant = ring_request && !read0 && !write0;
   assign ring_read = ring_grant && !ring_write;
 
-  assign bank0_a_enable = read0 || write0 || ring_grant;
-  assign bank0_a_write = write0 || (ring_grant && ring_write);
+  assign bank0_a_enable = read0 || write0_live_q || ring_grant;
+  assign bank0_a_write = write0_live_q || (ring_grant && ring_write);
 
   always_comb begin
     if (write0) begin
@@ -429,8 +437,8 @@ module sd_fft
     .a_addr(bank0_a_addr),
     .a_wdata(bank0_a_wdata),
     .a_rdata(bank0_a_rdata),
-    .b_enable(read0 || write0),
-    .b_write(write0),
+    .b_enable(read0 || write0_live_q),
+    .b_write(write0_live_q),
     .b_addr(bank0_b_addr),
     .b_wdata(b_result),
     .b_rdata(bank0_b_rdata)
@@ -456,6 +464,7 @@ module sd_fft
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(read0 && write0) && !(read1 && write1));
+      assert (write0_live_q == (write0 && write_q.stage != 3'(LAST_STAGE)));
       if (step2_valid_q && step2_q.stage != 3'd0) begin
         assert (int'(a_operand.i) * int'(a_operand.i) + int'(a_operand.q) * int'(a_operand.q) <= 23200 * 23200);
         assert (int'(b_operand.i) * int'(b_operand.i) + int'(b_operand.q) * int'(b_operand.q) <= 23200 * 23200);
@@ -478,7 +487,8 @@ module sd_fft
       assert ($past(step4_valid_q) || step5_q == $past(step5_q));
       assert ($past(step5_valid_q) || write_q == $past(write_q));
       assert ($past(step5_valid_q) || {write_bank_q, write_partner_q} == $past({write_bank_q, write_partner_q}));
-      assert ($past(step5_valid_q) || {a_result, b_result} == $past({a_result, b_result}));
+      assert ($past(step5_valid_q && step5_q.stage != 3'(LAST_STAGE)) || a_result == $past(a_result));
+      assert ($past(step5_valid_q && step5_q.stage != 3'(LAST_STAGE)) || b_result == $past(b_result));
       assert ($past(step5_valid_q && step5_q.stage == 3'(LAST_STAGE)) || a_power == $past(a_power));
       assert ($past(step5_valid_q && step5_q.stage == 3'(LAST_STAGE)) || b_power == $past(b_power));
     end

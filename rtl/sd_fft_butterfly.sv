@@ -39,18 +39,14 @@ module sd_fft_butterfly
 
   sample_t            half_q;
   sample_t            half_delay_q;
-  logic               last_stage_q;
-  logic               last_stage_delay_q;
   logic signed [16:0] x_q [4];
   logic signed [15:0] y_q [4];
   logic signed [31:0] product_q [4];
-  sample_t            last_b_q;
 
   logic signed [32:0] rotated_i;
   logic signed [32:0] rotated_q;
   logic signed [15:0] shifted_i;
   logic signed [15:0] shifted_q;
-  sample_t            b_next;
   sample_t            a_result_q;
   sample_t            b_result_q;
   logic [31:0]        a_power_q;
@@ -145,14 +141,12 @@ module sd_fft_butterfly
   always_ff @(posedge operand_clk or negedge rst_n) begin
     if (!rst_n) begin
       half_q <= '0;
-      last_stage_q <= 1'b0;
       for (int k = 0; k < 4; k++) begin
         x_q[k] <= '0;
         y_q[k] <= '0;
       end
     end else begin
       half_q <= half;
-      last_stage_q <= last_stage;
       if (last_stage) begin
         x_q[0] <= 17'(half.i);
         y_q[0] <= half.i;
@@ -186,16 +180,11 @@ module sd_fft_butterfly
   always_ff @(posedge product_clk or negedge rst_n) begin
     if (!rst_n) begin
       half_delay_q <= '0;
-      last_stage_delay_q <= 1'b0;
-      last_b_q <= '0;
       for (int k = 0; k < 4; k++) begin
         product_q[k] <= '0;
       end
     end else begin
       half_delay_q <= half_q;
-      last_stage_delay_q <= last_stage_q;
-      last_b_q.i <= y_q[2];
-      last_b_q.q <= y_q[3];
       for (int k = 0; k < 4; k++) begin
         product_q[k] <= 32'(x_q[k] * y_q[k]);
       end
@@ -207,15 +196,6 @@ module sd_fft_butterfly
   assign rotated_q = 33'(product_q[2]) + 33'(product_q[3]);
   assign shifted_i = rotated_i[31:16];
   assign shifted_q = rotated_q[31:16];
-
-  // no rotation exceeds 23,202 (see sd_fft), so the specification's 16-bit clamp never acts
-  always_comb begin
-    b_next.i = shifted_i;
-    b_next.q = shifted_q;
-    if (last_stage_delay_q) begin
-      b_next = last_b_q;
-    end
-  end
 
   sd_clock_gate u_result_gate (
     .clk(clk),
@@ -230,7 +210,9 @@ module sd_fft_butterfly
       b_result_q <= '0;
     end else begin
       a_result_q <= half_delay_q;
-      b_result_q <= b_next;
+      // no rotation exceeds 23,202 (see sd_fft), so the specification's 16-bit clamp never acts
+      b_result_q.i <= shifted_i;
+      b_result_q.q <= shifted_q;
     end
   end
 
@@ -259,9 +241,8 @@ module sd_fft_butterfly
   // operands and products hold unless their step is valid
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert ($past(operand_load) || half_q == $past(half_q) && last_stage_q == $past(last_stage_q));
+      assert ($past(operand_load) || half_q == $past(half_q));
       assert ($past(product_load) || half_delay_q == $past(half_delay_q));
-      assert ($past(product_load) || last_stage_delay_q == $past(last_stage_delay_q) && last_b_q == $past(last_b_q));
     end
   end
 
