@@ -117,6 +117,9 @@ module sd_fft
   logic        bank0_a_write;
   logic [7:0]  bank0_a_addr;
   logic [31:0] bank0_a_wdata;
+  logic [31:0] bank0_b_wdata;
+  logic [31:0] bank1_a_wdata;
+  logic [31:0] bank1_b_wdata;
   logic [7:0]  bank0_b_addr;
   logic [7:0]  bank1_a_addr;
   logic [7:0]  bank1_b_addr;
@@ -424,7 +427,11 @@ module sd_fft
     end
   end
 
-  assign bank0_a_wdata = write0 ? a_result : ring_wdata;
+  // write data only on a writing port
+  assign bank0_a_wdata = write0_live_q ? a_result : ring_wdata;
+  assign bank0_b_wdata = b_result & {32{write0_live_q}};
+  assign bank1_a_wdata = a_result & {32{write1}};
+  assign bank1_b_wdata = b_result & {32{write1}};
 
   assign bank0_b_addr = write0 ? {2'b00, write_partner_q} : {2'b00, read_partner_q};
   assign bank1_a_addr = write1 ? {2'b00, write_q.position} : {2'b00, read_q.position};
@@ -440,7 +447,7 @@ module sd_fft
     .b_enable(read0 || write0_live_q),
     .b_write(write0_live_q),
     .b_addr(bank0_b_addr),
-    .b_wdata(b_result),
+    .b_wdata(bank0_b_wdata),
     .b_rdata(bank0_b_rdata)
   );
 
@@ -449,12 +456,12 @@ module sd_fft
     .a_enable(read1 || write1),
     .a_write(write1),
     .a_addr(bank1_a_addr),
-    .a_wdata(a_result),
+    .a_wdata(bank1_a_wdata),
     .a_rdata(bank1_a_rdata),
     .b_enable(read1 || write1),
     .b_write(write1),
     .b_addr(bank1_b_addr),
-    .b_wdata(b_result),
+    .b_wdata(bank1_b_wdata),
     .b_rdata(bank1_b_rdata)
   );
 
