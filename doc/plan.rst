@@ -114,12 +114,9 @@ synthesis report. The L's core area is ``S^2 (1 - 0.4 x 0.45) = 0.82 S^2``.
 * Each channel belongs to its pair. A soft placement blockage keeps other logic out of it during global placement,
   because a net between two channels could only cross the banks on Metal5, which runs east-west. The pair's cells
   are moved into the channel before detailed placement.
-* Address and enables reach the banks of several channels. Each such net gets one buffer for each channel, placed
-  12 um east of the channel's mouth, so that the net runs north in the gather strip and enters the channels along
-  their rows (182 nets and 364 buffers while write data still reached every bank).
-* Write data reaches each pair through 64 AND gates of its own (``gen_pair[p].u_pair``), which hold it at zero except
-  for the pair that writes. They move into the channel with the pair's other cells, so the write data nets end at
-  the channels' gates, not at the banks.
+* Address, write data and enables reach the banks of several channels. Each such net gets one buffer for each
+  channel, placed 12 um east of the channel's mouth, so that the net runs north in the gather strip and enters the
+  channels along their rows (182 nets, 364 buffers).
 * Gather sits east of the column's channel mouths; ingest in the south-west under the column, with the ``snap_``
   pins on the west edge below it.
 * The two FFT banks lie under the notch, flush with the east core edge, facing each other across a 420 um band for

@@ -15,9 +15,8 @@ module sd_store
   output logic [3:0][31:0]      pair_data
 );
 
-  logic [RX_CHANNELS-1:0][63:0]   bank_rdata;
-  logic [RX_CHANNELS/2-1:0][63:0] pair_wdata;
-  logic [7:0]                     bank_addr;
+  logic [RX_CHANNELS-1:0][63:0] bank_rdata;
+  logic [7:0]                   bank_addr;
 
   // a gather read has the port
   assign bank_addr = read ? read_addr : store_addr;
@@ -34,24 +33,17 @@ module sd_store
       .enable(bank_enable),
       .write(bank_write),
       .addr(bank_addr),
-      .wdata(pair_wdata[r / 2]),
+      .wdata(store_wdata),
       .rdata(bank_rdata[r])
     );
   end
 
   for (genvar p = 0; p < RX_CHANNELS / 2; p++) begin : gen_pair
-    logic pair_write;
-
-    assign pair_write = store_write & ~read & (store_bank[2:1] == 2'(p));
-
     sd_store_pair u_pair (
       .clk(clk),
       .rst_n(rst_n),
       .scan_en(scan_en),
       .read(read),
-      .write(pair_write),
-      .store_wdata(store_wdata),
-      .pair_wdata(pair_wdata[p]),
       .low_rdata(bank_rdata[2 * p]),
       .high_rdata(bank_rdata[2 * p + 1]),
       .pair_select(pair_select),

@@ -3,9 +3,6 @@ module sd_store_pair (
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        read,
-  input  logic        write,
-  input  logic [63:0] store_wdata,
-  output logic [63:0] pair_wdata,
   input  logic [63:0] low_rdata,
   input  logic [63:0] high_rdata,
   input  logic [1:0]  pair_select,
@@ -17,9 +14,6 @@ module sd_store_pair (
   logic        high_clk;
   logic [63:0] low_q;
   logic [63:0] high_q;
-
-  // write data reaches the banks of the writing pair only
-  assign pair_wdata = store_wdata & {64{write}};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
