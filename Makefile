@@ -156,7 +156,7 @@ POWER_SIGNOFF ?= build/signoff/senna_doa
 POWER_ODB ?= $(FLOW_RESULTS)/6_final.odb
 POWER_BUILD ?= build/power_split
 
-.PHONY: power-split
+.PHONY: power-split placed-power
 power-split:
 	mkdir -p $(POWER_BUILD)
 	ODB=$(POWER_ODB) OUT=$(POWER_BUILD)/clock_network.tsv openroad -no_init -exit scripts/clock_network_list.tcl
@@ -164,6 +164,20 @@ power-split:
 	  $(POWER_SIGNOFF)/report.json | tee $(POWER_BUILD)/split.txt
 	$(PYTHON) scripts/gate_share.py $(POWER_SIGNOFF)/activity/activity.tcl $(POWER_BUILD)/clock_network.tsv \
 	  $(POWER_SIGNOFF)/report.json | tee $(POWER_BUILD)/gate_share.txt
+
+# estimated power of a database before routing (PLACED_POWER_ODB), with the activity of a sign-off run on it
+# (PLACED_POWER_RUN, its output folder) and the SRAM power views of a whole sign-off run (POWER_SIGNOFF)
+PLACED_POWER_ODB ?= $(FLOW_RESULTS)/4_cts.odb
+PLACED_POWER_RUN ?= build/trial/cts_power_out
+PLACED_POWER_OUT ?= build/placed_power
+placed-power:
+	mkdir -p $(PLACED_POWER_OUT)
+	test -s $(PLACED_POWER_RUN)/activity/activity.tcl
+	test $(words $(wildcard $(POWER_SIGNOFF)/power/macro*.lib)) -eq 3
+	ODB=$(PLACED_POWER_ODB) ACTIVITY=$(PLACED_POWER_RUN)/activity/activity.tcl PORTS=$(POWER_SIGNOFF)/power/ports.sdc \
+	  MACRO_LIBS="$(wildcard $(POWER_SIGNOFF)/power/macro*.lib)" \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 OUT=$(PLACED_POWER_OUT)/instances.tsv \
+	  openroad -no_init -exit -threads 2 scripts/placed_power.tcl | tee $(PLACED_POWER_OUT)/power.txt
 
 # the revision with both ECOs: patched sources and their vectors
 include eco/sources.mk
