@@ -416,3 +416,102 @@ give the figures.
      - None needed: the balance splits a branch of over 40 registers into its highest sub-branches of at most 40
        and pads each.
      - The clock check's spread on P27 (record R17).
+
+Release review
+--------------
+
+Release 1.0 was read as a block's hand-off is read, against the requirements and the delivered records. Three
+findings changed what the hand-off claims (H-1 to H-3). Runs, record R21, gives the runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - H-1
+     - The requirements freeze the power grid, but the revision's ``[frozen]`` check held only TopMetal1 and TopVia1.
+       A layer there is compared wire by wire, so it cannot hold the Metal1 rails, the via stacks or the memories'
+       Metal5 straps while the patches route signals on Metal1 to Metal5.
+     - medium
+     - ``make eco-supply-grid`` compares every special wire and via of VDD and VSS on every layer, and the supply
+       pins, of ECO 1 and of the revision with the base's routed database, and fails on any shape added, removed,
+       moved or resized. ``make signoff`` runs it in its ECO part.
+     - ``make eco-supply-grid-bad``: a copy with one TopMetal1 strap moved by 2 um and one via removed fails (P32's
+       floorplan database: 2 shapes removed, 1 added); an unreadable line stops the check. The revision's result
+       is in record R21.
+   * - H-2
+     - Power (53.0 mW) and drop were averaged over the whole workload run, including 88.8 us of table loading before
+       the first snapshot beat, while the requirements hold the drop at full-load activity.
+     - medium
+     - Both sign-off configurations count activity from ``load_start_ns`` to ``load_end_ns``, figures that the
+       bench prints.
+     - P32: 67.04 mW at typical, static drop 0.118% on VSS and 0.102% on VDD (limit 3%); figures recorded in
+       ``runs/signoff.csv``.
+   * - H-3
+     - The release had no record of a ``make signoff`` from an empty build folder at its commit; such a run took
+       about 7 hours in series, longer than a working session.
+     - low
+     - ``make signoff`` runs its parts side by side with pinned thread counts: the ECO synthesis and ECO 1's patch
+       beside the base flow, the base's own checks and sign-off beside the ECO stages, and the revision's checks
+       beside each other.
+     - P32 rebuilt the base from an empty build folder in 3 hours 4 minutes to P28's figures. The release run of
+       the whole target is listed in the README.
+
+Power review
+------------
+
+The plan's section "Power at full load" was read against the requirements alone before any change was made (P-1
+to P-6). The fixes are in the plan; the trials that cover them come before the base is rebuilt.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - P-1
+     - The clock buffer trial reads an SRAM lead of 0.97 ns against the 0.6 to 1.0 ns window. The taps were not
+       hung again, and a shift of 0.03 ns at routing would fail the window; address and write data lose up to
+       0.22 ns.
+     - high
+     - After sizing, the taps are hung again at the net nearest 0.8 ns ahead, with a pad of their own where no net
+       lies within 0.7 to 0.9 ns.
+     - Clock check at slow, typical and fast on the sized tree, then on the routed database. Not yet run.
+   * - P-2
+     - The sizing gain counts clock cells only. A leaf slew of 135 ps in place of 70 ps raises the registers' own
+       clock-pin energy, which sign-off books as register power; a rise of 1.3% of it cancels the margin.
+     - medium
+     - The gain is read over every group on the trial database with the workload's activity.
+     - Power of the trial database. Not yet run.
+   * - P-3
+     - The sums under the measures table did not follow from its rows (10.5 to 11.4 mW for the first three).
+     - medium
+     - Recomputed with measure 2 counted after measure 1: 10.3 to 11.4 mW for the first three, 12.3 to 13.6 mW
+       for all seven.
+     - The plan's table.
+   * - P-4
+     - Removing 64 bank-0 writes at about 25 pJ each saves 1.0 mW, not the 1.2 mW stated.
+     - medium
+     - Stated as 1.0 to 1.2 mW.
+     - The plan's table; the power run of the rebuilt base.
+   * - P-5
+     - Gating the free FFT registers also stops their leaves, whose power the buffer sizing already takes, so the
+       two gains overlap by up to 0.6 mW.
+     - medium
+     - Measure 2 is counted after measure 1 (1.3 mW), and the sizing trial is repeated on the tree that follows
+       the RTL measures.
+     - Sizing trial on the placed database of the changed RTL. Not yet run.
+   * - P-6
+     - Lesser points: the write-data gating needs 350 to 610 gates, not 160; the new gates need ``scan_en`` as
+       their test enable; the revision's two flops join two leaves, so each leaf near the revision registers
+       needs room for one more sink; the clock latency change moves the port budgets' reference.
+     - low
+     - Stated in the plan; the integration notes will give the new insertion delay.
+     - The plan; the clock check's leaf counts near the revision registers.

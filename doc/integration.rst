@@ -196,15 +196,41 @@ Power
   TopMetal2 over the block belongs to the SoC, whose grid must land on every TopMetal1 strap.
 * The block's share of the static drop is 3% per rail, from its TopMetal1 pins to its cells. The drop of the SoC's
   grid down to those pins comes on top and must fit the SoC's own share.
-* Last measured: 0.12% on VSS and 0.08% on VDD at the workload's activity (runs P28 and P31, sign-off), in both
-  revisions.
+* Power and drop are measured at full load: the workload run's activity from its first snapshot beat to its last
+  result, one detection every 222 cycles, with the table load before the first beat left out.
+
+.. list-table:: Power at typical (1.20 V, 25 C) and static drop at full load, sign-off of run P32
+   :header-rows: 1
+
+   * - group
+     - base
+   * - clock tree and clock gates
+     - 17.52 mW
+   * - registers
+     - 16.52 mW
+   * - combinational logic
+     - 18.62 mW
+   * - SRAM macros
+     - 14.39 mW
+   * - leakage
+     - 0.02 mW
+   * - total
+     - 67.04 mW
+   * - static drop, VSS
+     - 0.118% (1.42 mV)
+   * - static drop, VDD
+     - 0.102% (1.23 mV)
+
+Averaged over the whole workload run, table load included, the same database reads 53.0 mW (runs P28 and P31).
 
 Revision with the step limit and convergence flag
 -------------------------------------------------
 
 The revision adds the step limit and the convergence flag (Senna-DOA functional specification, section "Revision
 with the step limit and convergence flag") as functional changes on the routed base. Pins, macros, power grid and
-clock tree are frozen.
+clock tree are frozen. Sign-off's ``frozen`` check holds the pins, macros, placement, clock tree and the grid's
+TopMetal1 straps with their vias; ``make eco-supply-grid`` holds every other supply shape and via, from the Metal1
+rails to the memories' Metal5 straps, and the supply pins, shape by shape against the base.
 
 .. list-table::
    :header-rows: 1

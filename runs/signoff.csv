@@ -16,7 +16,7 @@ senna_doa,exceptions,12
 senna_doa,hold_slack_ns,0.030989
 senna_doa,max_delays_ns,47.3
 senna_doa,period_ns,7.3
-senna_doa,power_mw,53.008
+senna_doa,power_mw,67.0388
 senna_doa,setup_slack_ns,0.060523
 senna_doa,synth_cells,70698
 senna_doa,timed_endpoints,45305

@@ -13,28 +13,42 @@ routing view, halved): store column in the north-west with its four channels, FF
 north-east notch with table A under FFT bank 1, table B in the south-east corner.
 
 **State: release 1.0, at commit `6b7f164`.** Both revisions pass sign-off at the same locked limits from one
-`make signoff` of that commit (run P31), with the project's own checks passing on each. Later commits change
-documents only.
+`make signoff` of that commit (run P31), with the project's own checks passing on each. Release 1.0.1 is in
+preparation and not yet declared; its changes are in (commit `5e61dea`), and its release run is open (below).
 
 * Base: **SIGNOFF PASS** (30 checks passed, `record` holding the figures to `runs/signoff.csv`; `signoff/pending`
-  empty): setup +0.061 ns at slow, hold +0.031 ns at fast, every check of both modes at slow, typical and fast met.
+  empty at P31): setup +0.061 ns at slow, hold +0.031 ns at fast, every check of both modes at slow, typical and fast met.
   The final netlist is identical to P28's, and the floorplan, four-state reset, clock tree and scan flush checks
   pass.
 * ECO revision (base plus the step limit and the convergence flag, on the base's routed database): **SIGNOFF PASS**
   (31 checks passed, `record` among them): setup +0.045 ns at slow, hold +0.029 ns at fast, frozen pins, macros,
-  placement, grid and clock tree, and the patched netlist proved equal to the revised RTL. The update path meets 7.30 ns with
-  two-cycle paths from the gradient and azimuth step registers, which load 16 and 2 cycles before the update
-  (`eco/update_path.sdc`, asserted in the RTL on every load). ECO 1 changes 203 instances (0.233%) and ECO 2 48
-  (0.055%), both patches pass their final-netlist proofs, the revision's 8 chains flush and its clock tree check
-  passes.
+  placement, clock tree and the grid's TopMetal1 straps, and the patched netlist proved equal to the revised RTL.
+  The update path meets 7.30 ns with two-cycle paths from the gradient and azimuth step registers, which load 16
+  and 2 cycles before the update (`eco/update_path.sdc`, asserted in the RTL on every load). ECO 1 changes 203
+  instances (0.233%) and ECO 2 48 (0.055%), both patches pass their final-netlist proofs, the revision's 8 chains
+  flush and its clock tree check passes.
 * Hand-off views of both revisions were built by `make handoff` from P31's databases, each with a stand-alone SDC
   that reads back clean.
 
 P31 ran in a clean checkout of `6b7f164` whose build folder held the base stages of P29 (a `make signoff` of
-`5a5bd45` from an empty build folder) and P30. The stage stamps kept every base stage, since no input's content had
-changed since P30, so the base was not rebuilt; the ECO part started from an empty ECO folder and was built in full.
-`make signoff` of `6b7f164` from an empty build folder has not been run. Runs, record R20, gives the run and its
-figures; `runs/reports/signoff_p31.txt` holds its result lines.
+`5a5bd45` from an empty build folder) and P30. Runs, record R20, gives the run and its figures;
+`runs/reports/signoff_p31.txt` holds its result lines.
+
+Release 1.0.1 answers three findings of a reading of release 1.0 as a hand-off (design review, section "Release
+review"; Runs, record R21):
+
+* The supply grid below TopMetal1 was not held in the revision. `make eco-supply-grid` now compares every supply
+  wire and via on every layer, and the supply pins, of ECO 1 and of the revision with the base, shape by shape; it
+  failed on a damaged copy (one strap moved, one via removed). On run P32 it passed for ECO 1; the revision's run
+  is open.
+* Power and drop were averaged over the whole workload run, table load included. Both sign-off configurations now
+  count the loaded span. The base's sign-off on P32 reads **67.04 mW** at typical (53.0 mW before) and a static drop
+  of 0.118% on VSS and 0.102% on VDD, SIGNOFF PASS with 28 checks (`record` writing the new figures, `lock` with no
+  locked copy in that clone's folder).
+* `make signoff` now runs its parts side by side. P32 rebuilt the base from an empty build folder in 3 hours 4
+  minutes to P28's figures. The whole release run from an empty folder, and the revision's figures with the new
+  power window, are not yet run: the revision's `power_mw` in `runs/signoff.csv` is still the whole-run figure, so
+  its `record` check will not match until the revision's sign-off is run again with `--record`.
 
 P28 and E3 were the runs that first signed off each revision (`runs/reports/signoff_p28.txt`,
 `runs/reports/signoff_e3.txt`); P31 rebuilt the ECO revision to the same netlist and gave the same figures.
@@ -75,8 +89,8 @@ final netlists equal P28's and E3's, both sign-off runs' `record` checks matched
 | ECO disturbance | 1% of instances each | - | ECO 1: 203 of 87,291 (0.233%); ECO 2: 48 of 87,494 (0.055%) | E3, `make eco-disturbance` |
 | port skew | sign-off bars | 0.25 ns (clk_core), 0.19 ns (clk_csr) at slow | clocks check passes | P18 sign-off; E3 sign-off |
 | routing | Metal1 to Metal5, no violation | 0 violations, 4.60 m of wire, antennas 0 | 0 violations, 4.64 m of wire | P28 and E3 sign-off |
-| static drop | 3% per rail | 0.12% (VSS), 0.08% (VDD) on the workload's activity | 0.12% (VSS), 0.08% (VDD) | P28 and E3 sign-off |
-| power | reported | 53.0 mW at typical, workload run | 53.0 mW | P28 and E3 sign-off |
+| static drop | 3% per rail at full load | 0.118% (VSS), 0.102% (VDD) over the workload's loaded span (0.12% and 0.08% over the whole run in P28) | 0.12% (VSS), 0.08% (VDD) over the whole run; loaded span not yet run | P32 and E3 sign-off |
+| power | reported | 67.04 mW at typical over the workload's loaded span: clock tree 17.52, registers 16.52, combinational 18.62, SRAM 14.39, leakage 0.02 (53.0 mW over the whole run in P28) | 53.0 mW over the whole run; loaded span not yet run | P32 and E3 sign-off |
 | DRC, LVS | clean | pass (LVS with the SRAMs as the kit's black boxes) | pass | P28 and E3 sign-off |
 | slew, capacitance, fanout | sign-off bars | pass | pass | P28 and E3 sign-off |
 
@@ -112,7 +126,8 @@ test, named in its commit. The outline that 45% utilization gave at freeze is fi
 
 `runs/reports/signoff_p31.txt` holds the result lines of the release run, and `runs/reports/signoff_p28.txt` and
 `runs/reports/signoff_e3.txt` those of the first passes; Runs, records R18 to R20, gives the runs behind them.
-`signoff/pending` is empty. In P31 the project's own checks passed on both revisions: `make clock-check` at slow,
+`signoff/pending` holds one row, the revision's `record`, until its loaded-span figures are recorded (release
+1.0.1, above). In P31 the project's own checks passed on both revisions: `make clock-check` at slow,
 typical and fast and `make scan-flush` on each, `make flow-checks` and `make x-check` on the base (also in CI), and
 `make eco-disturbance` and `make eco-prove` on the ECO revision. The flow's final timing with sign-off's
 extraction conventions (`make -f Makefile.flow final-timing`) read +0.061 ns at slow and +0.031 ns hold at fast on
@@ -172,9 +187,13 @@ Closed:
 
 Open:
 
-* `make signoff` of the release commit from an empty build folder has not been run. P31 kept the base stages that
-  P29 had built from an empty folder at `5a5bd45` and P30 had redone at `16f5e16`, by their stamps, and built the
-  ECO part in full.
+* Release 1.0.1: the revision's sign-off with the loaded-span power window and `--record`, its supply grid check,
+  and then one `make signoff` of the 1.0.1 commit from an empty build folder through both revisions, with `make
+  handoff` from its databases. Until the revision's figures are recorded, its `record` check reads the old power
+  figure. P32 rebuilt only the base from an empty folder.
+* Power recovery at full load (release 1.1): the plan's section "Power at full load" splits P32's 67.04 mW by unit
+  and kind (`make power-split`) and lists the measures for 15% less, reviewed (design review, section "Power
+  review"). None is built yet.
 * The ECO revision's update path closes with two-cycle paths from the gradient and azimuth step registers
   (`eco/update_path.sdc`). On one cycle it read -0.213 ns at slow (from `u_newton/u_combine/gb[15]`), because the
   gradient clamp's gates, which have no stronger size, lie on about 700 um of wire between the gradient registers
