@@ -441,16 +441,16 @@ findings changed what the hand-off claims (H-1 to H-3). Runs, record R21, gives 
        pins, of ECO 1 and of the revision with the base's routed database, and fails on any shape added, removed,
        moved or resized. ``make signoff`` runs it in its ECO part.
      - ``make eco-supply-grid-bad``: a copy with one TopMetal1 strap moved by 2 um and one via removed fails (P32's
-       floorplan database: 2 shapes removed, 1 added); an unreadable line stops the check. The revision's result
-       is in record R21.
+       floorplan database: 2 shapes removed, 1 added); an unreadable line stops the check. E4: ECO 1 and the
+       revision keep all 76,611 of the base's supply shapes.
    * - H-2
      - Power (53.0 mW) and drop were averaged over the whole workload run, including 88.8 us of table loading before
        the first snapshot beat, while the requirements hold the drop at full-load activity.
      - medium
      - Both sign-off configurations count activity from ``load_start_ns`` to ``load_end_ns``, figures that the
        bench prints.
-     - P32: 67.04 mW at typical, static drop 0.118% on VSS and 0.102% on VDD (limit 3%); figures recorded in
-       ``runs/signoff.csv``.
+     - P32 (base) and E4 (revision): 67.04 and 67.00 mW at typical, static drop 0.118% on VSS and 0.102% on VDD
+       (limit 3%); figures recorded in ``runs/signoff.csv``.
    * - H-3
      - The release had no record of a ``make signoff`` from an empty build folder at its commit; such a run took
        about 7 hours in series, longer than a working session.

@@ -199,29 +199,39 @@ Power
 * Power and drop are measured at full load: the workload run's activity from its first snapshot beat to its last
   result, one detection every 222 cycles, with the table load before the first beat left out.
 
-.. list-table:: Power at typical (1.20 V, 25 C) and static drop at full load, sign-off of run P32
+.. list-table:: Power at typical (1.20 V, 25 C) and static drop at full load, sign-off of runs P32 (base) and E4 (revision)
    :header-rows: 1
 
    * - group
      - base
+     - revision
    * - clock tree and clock gates
      - 17.52 mW
+     - 17.53 mW
    * - registers
      - 16.52 mW
+     - 16.50 mW
    * - combinational logic
      - 18.62 mW
+     - 18.58 mW
    * - SRAM macros
      - 14.39 mW
+     - 14.38 mW
    * - leakage
+     - 0.02 mW
      - 0.02 mW
    * - total
      - 67.04 mW
+     - 67.00 mW
    * - static drop, VSS
+     - 0.118% (1.42 mV)
      - 0.118% (1.42 mV)
    * - static drop, VDD
      - 0.102% (1.23 mV)
+     - 0.102% (1.23 mV)
 
-Averaged over the whole workload run, table load included, the same database reads 53.0 mW (runs P28 and P31).
+Averaged over the whole workload run, table load included, the same databases read 53.0 mW and 52.96 mW (runs P28,
+E3 and P31).
 
 Revision with the step limit and convergence flag
 -------------------------------------------------
@@ -230,7 +240,8 @@ The revision adds the step limit and the convergence flag (Senna-DOA functional 
 with the step limit and convergence flag") as functional changes on the routed base. Pins, macros, power grid and
 clock tree are frozen. Sign-off's ``frozen`` check holds the pins, macros, placement, clock tree and the grid's
 TopMetal1 straps with their vias; ``make eco-supply-grid`` holds every other supply shape and via, from the Metal1
-rails to the memories' Metal5 straps, and the supply pins, shape by shape against the base.
+rails to the memories' Metal5 straps, and the supply pins, shape by shape against the base (run E4: 76,611 shapes
+in both revisions, none added or removed).
 
 .. list-table::
    :header-rows: 1

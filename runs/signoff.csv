@@ -39,7 +39,7 @@ senna_doa_eco,hold_slack_ns,0.029479
 senna_doa_eco,max_delays_ns,47.3
 senna_doa_eco,multicycles,3
 senna_doa_eco,period_ns,7.3
-senna_doa_eco,power_mw,52.9599
+senna_doa_eco,power_mw,67.0041
 senna_doa_eco,setup_slack_ns,0.045183
 senna_doa_eco,synth_cells,70868
 senna_doa_eco,timed_endpoints,45319

@@ -39,16 +39,18 @@ review"; Runs, record R21):
 
 * The supply grid below TopMetal1 was not held in the revision. `make eco-supply-grid` now compares every supply
   wire and via on every layer, and the supply pins, of ECO 1 and of the revision with the base, shape by shape; it
-  failed on a damaged copy (one strap moved, one via removed). On run P32 it passed for ECO 1; the revision's run
-  is open.
+  failed on a damaged copy (one strap moved, one via removed). On run E4 (both ECOs on P32's base) it passed for
+  ECO 1 and for the revision: 76,611 shapes, none added or removed. Sign-off's `frozen` check holds pins, macros,
+  placement, clock tree and the TopMetal1 straps; this check holds the rest of the grid.
 * Power and drop were averaged over the whole workload run, table load included. Both sign-off configurations now
   count the loaded span. The base's sign-off on P32 reads **67.04 mW** at typical (53.0 mW before) and a static drop
   of 0.118% on VSS and 0.102% on VDD, SIGNOFF PASS with 28 checks (`record` writing the new figures, `lock` with no
-  locked copy in that clone's folder).
+  locked copy in that clone's folder). The revision's sign-off on E4 reads **67.00 mW** (52.96 mW before) and the
+  same drop; 29 checks passed, and `record` wrote the figures but failed on the pending row that waited for them,
+  which is now removed.
 * `make signoff` now runs its parts side by side. P32 rebuilt the base from an empty build folder in 3 hours 4
-  minutes to P28's figures. The whole release run from an empty folder, and the revision's figures with the new
-  power window, are not yet run: the revision's `power_mw` in `runs/signoff.csv` is still the whole-run figure, so
-  its `record` check will not match until the revision's sign-off is run again with `--record`.
+  minutes to P28's figures, and E4 built both ECOs on it to E3's figures. The whole release run from an empty
+  folder at the 1.0.1 commit is not yet complete.
 
 P28 and E3 were the runs that first signed off each revision (`runs/reports/signoff_p28.txt`,
 `runs/reports/signoff_e3.txt`); P31 rebuilt the ECO revision to the same netlist and gave the same figures.
@@ -89,8 +91,8 @@ final netlists equal P28's and E3's, both sign-off runs' `record` checks matched
 | ECO disturbance | 1% of instances each | - | ECO 1: 203 of 87,291 (0.233%); ECO 2: 48 of 87,494 (0.055%) | E3, `make eco-disturbance` |
 | port skew | sign-off bars | 0.25 ns (clk_core), 0.19 ns (clk_csr) at slow | clocks check passes | P18 sign-off; E3 sign-off |
 | routing | Metal1 to Metal5, no violation | 0 violations, 4.60 m of wire, antennas 0 | 0 violations, 4.64 m of wire | P28 and E3 sign-off |
-| static drop | 3% per rail at full load | 0.118% (VSS), 0.102% (VDD) over the workload's loaded span (0.12% and 0.08% over the whole run in P28) | 0.12% (VSS), 0.08% (VDD) over the whole run; loaded span not yet run | P32 and E3 sign-off |
-| power | reported | 67.04 mW at typical over the workload's loaded span: clock tree 17.52, registers 16.52, combinational 18.62, SRAM 14.39, leakage 0.02 (53.0 mW over the whole run in P28) | 53.0 mW over the whole run; loaded span not yet run | P32 and E3 sign-off |
+| static drop | 3% per rail at full load | 0.118% (VSS), 0.102% (VDD) over the workload's loaded span (0.12% and 0.08% over the whole run in P28) | 0.118% (VSS), 0.102% (VDD) over the loaded span (0.12% and 0.08% over the whole run in E3) | P32 and E4 sign-off |
+| power | reported | 67.04 mW at typical over the workload's loaded span: clock tree 17.52, registers 16.52, combinational 18.62, SRAM 14.39, leakage 0.02 (53.0 mW over the whole run in P28) | 67.00 mW over the loaded span: clock tree 17.53, registers 16.50, combinational 18.58, SRAM 14.38, leakage 0.02 (52.96 mW over the whole run in E3) | P32 and E4 sign-off |
 | DRC, LVS | clean | pass (LVS with the SRAMs as the kit's black boxes) | pass | P28 and E3 sign-off |
 | slew, capacitance, fanout | sign-off bars | pass | pass | P28 and E3 sign-off |
 
@@ -126,8 +128,8 @@ test, named in its commit. The outline that 45% utilization gave at freeze is fi
 
 `runs/reports/signoff_p31.txt` holds the result lines of the release run, and `runs/reports/signoff_p28.txt` and
 `runs/reports/signoff_e3.txt` those of the first passes; Runs, records R18 to R20, gives the runs behind them.
-`signoff/pending` holds one row, the revision's `record`, until its loaded-span figures are recorded (release
-1.0.1, above). In P31 the project's own checks passed on both revisions: `make clock-check` at slow,
+`signoff/pending` is empty again: its one row, the revision's `record`, waited for the loaded-span figures,
+which E4 wrote (release 1.0.1, above). In P31 the project's own checks passed on both revisions: `make clock-check` at slow,
 typical and fast and `make scan-flush` on each, `make flow-checks` and `make x-check` on the base (also in CI), and
 `make eco-disturbance` and `make eco-prove` on the ECO revision. The flow's final timing with sign-off's
 extraction conventions (`make -f Makefile.flow final-timing`) read +0.061 ns at slow and +0.031 ns hold at fast on
@@ -187,10 +189,9 @@ Closed:
 
 Open:
 
-* Release 1.0.1: the revision's sign-off with the loaded-span power window and `--record`, its supply grid check,
-  and then one `make signoff` of the 1.0.1 commit from an empty build folder through both revisions, with `make
-  handoff` from its databases. Until the revision's figures are recorded, its `record` check reads the old power
-  figure. P32 rebuilt only the base from an empty folder.
+* Release 1.0.1: one `make signoff` of the 1.0.1 commit from an empty build folder through both revisions, with
+  `make handoff` from its databases. P32 rebuilt the base from an empty folder and E4 both ECOs on it, each with its
+  sign-off and own checks, but not as one run of one commit.
 * Power recovery at full load (release 1.1): the plan's section "Power at full load" splits P32's 67.04 mW by unit
   and kind (`make power-split`) and lists the measures for 15% less, reviewed (design review, section "Power
   review"). None is built yet.
