@@ -16,7 +16,7 @@ senna_doa,exceptions,12
 senna_doa,hold_slack_ns,0.030989
 senna_doa,max_delays_ns,47.3
 senna_doa,period_ns,7.3
-senna_doa,power_mw,53.008
+senna_doa,power_mw,67.0388
 senna_doa,setup_slack_ns,0.060523
 senna_doa,synth_cells,70698
 senna_doa,timed_endpoints,45305
@@ -39,7 +39,7 @@ senna_doa_eco,hold_slack_ns,0.029479
 senna_doa_eco,max_delays_ns,47.3
 senna_doa_eco,multicycles,3
 senna_doa_eco,period_ns,7.3
-senna_doa_eco,power_mw,52.9599
+senna_doa_eco,power_mw,67.0041
 senna_doa_eco,setup_slack_ns,0.045183
 senna_doa_eco,synth_cells,70868
 senna_doa_eco,timed_endpoints,45319
