@@ -321,10 +321,11 @@ measures them. 15% of 67.04 mW is 10.06 mW.
    * - measure
      - expected gain
      - cost and risk
-   * - Clock buffers sized for their loads after the tree is built: leaves to the smallest buffer within 135 ps at
-       typical, trunk behind the gates and free trunk to ``buf_4`` or more within 75 ps; then the branches are
-       balanced again and the SRAM taps hung again, each at the net nearest 0.8 ns ahead, with a pad of its own
-       where no net lies within 0.7 to 0.9 ns
+   * - Clock buffers sized for their loads after the tree is built: leaves to the smallest buffer (``buf_2`` or
+       more, ``buf_4`` near the revision registers) within 0.205 ns at slow (about 135 ps at typical), trunk
+       behind the gates and free trunk to ``buf_4`` or more within 0.115 ns; then the branches are balanced again
+       and the SRAM taps hung again, each at the net nearest 0.8 ns ahead, that net's buffer sized up until its
+       other loads arrive as before the tap
      - 8.0 to 8.9 mW of clock cells (5.7 mW of it on the free tree as it is now)
      - insertion delay +0.53 ns and skew 0.235 ns at slow in a trial on the clock-tree database, whose SRAM lead of
        0.97 ns (taps not hung again) leaves no margin to 1.0 ns; gate-enable setup 0.24 ns worse; a slower leaf
@@ -344,10 +345,9 @@ measures them. 15% of 67.04 mW is 10.06 mW.
    * - Read enable low while a macro is idle
      - 0.43 mW
      - one gate on each read enable
-   * - Store write data only to the writing bank; FFT write data only on a writing port
-     - 0.5 mW
-     - 350 to 610 AND gates (one for each bit at each pair's feed or at each bank, and 96 on the FFT ports); the
-       store's cells lie in the 39%-dense channels
+   * - FFT write data only on a writing port
+     - 0.2 mW
+     - 96 AND gates on the FFT ports
    * - Dummy loads of the tree builder removed or made smaller
      - 0.4 mW
      - each changes its net's delay by a few ps
@@ -363,5 +363,10 @@ measures them. 15% of 67.04 mW is 10.06 mW.
   only where it gains.
 * Every RTL measure leaves each output cycle for cycle as it was: a load that a gate removes is one whose value no
   later cycle reads before it is loaded again. The two ECO patches must still apply without fuzz.
+* Not taken: store write data only at the writing pair. Its AND gates put gather's read decision in front of every
+  bank's data pins and cost 1.6 ns of slack at placement for about 0.3 mW (run Q1).
+* The measures together, built to the clock tree (run Q3), estimate 49.8 mW at full load against 66.8 mW for P32's
+  tree by the same estimate, 25% less. The clock check then reads 0.347 ns of skew at slow against its 0.35 ns
+  limit, and the insertion delay rises from 2.98 to 3.70 ns.
 * Not taken: folding FFT stage 5 into stage 4 (2.0 mW, about 2,000 cells, with a new peak schedule), and holding the
   refiner's scale and combine inputs outside their windows (0.3 mW at most, on the revision's worst path).

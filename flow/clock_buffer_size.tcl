@@ -2,13 +2,12 @@
 # deepest buffers first; the tree builder gives every buffer sg13g2_buf_16, and most leaves of 4 to 6 registers
 # then switch at 25 ps. Leaves get 0.205 ns (about 135 ps at typical, the flow's 10% margin on 150 ps), trunk
 # buffers 0.115 ns with sg13g2_buf_4 at least, so that long trunk nets stay sharp and skew stays within what the
-# branch pads can even out. Leaves keep sg13g2_buf_2 at least: the 364 sg13g2_buf_1 leaves of the first trial
-# (run Q2) moved by up to 0.2 ns between the flow's wire estimate and the clock check's, which left 0.355 ns of
-# skew at slow. Leaves within reach of the revision registers keep sg13g2_buf_4 at least, so that an
-# ECO flop on them stays within the slew limit. Far-sink buffers and SRAM taps keep their size. Runs before the
-# branch balancing; needs the SDC read, parasitics estimated and flow/clock_eco_leaves.tcl sourced; reads and
-# writes the clock tree database
-set ::size_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# branch pads can even out. Leaves keep sg13g2_buf_2 at least: with sg13g2_buf_1 leaves the clock check read 0.355
+# ns of skew at slow (run Q2), with sg13g2_buf_2 0.347 ns (run Q3). Leaves within reach of the revision registers
+# keep sg13g2_buf_4 at least, so that an ECO flop on them stays within the slew limit. Far-sink buffers and SRAM
+# taps keep their size. Runs before the branch balancing; needs the SDC read, parasitics estimated and
+# flow/clock_eco_leaves.tcl sourced; reads and writes the clock tree database
+set ::size_masters {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set ::size_leaf_slew_ns 0.205
 set ::size_trunk_slew_ns 0.115
 set block [ord::get_db_block]
