@@ -483,13 +483,15 @@ to P-6). The fixes are in the plan; the trials that cover them come before the b
      - high
      - After sizing, the taps are hung again at the net nearest 0.8 ns ahead, with a pad of their own where no net
        lies within 0.7 to 0.9 ns.
-     - Clock check at slow, typical and fast on the sized tree, then on the routed database. Not yet run.
+     - Q3's tree: SRAM lead 0.792 ns at slow, each tap's buffer sized so that its net's other loads keep their
+       arrival. The routed database is not yet built.
    * - P-2
      - The sizing gain counts clock cells only. A leaf slew of 135 ps in place of 70 ps raises the registers' own
        clock-pin energy, which sign-off books as register power; a rise of 1.3% of it cancels the margin.
      - medium
      - The gain is read over every group on the trial database with the workload's activity.
-     - Power of the trial database. Not yet run.
+     - Q3's tree with the workload's activity, every group: 49.8 mW against 66.8 mW for P32's tree (estimate,
+       record R22).
    * - P-3
      - The sums under the measures table did not follow from its rows (10.5 to 11.4 mW for the first three).
      - medium
@@ -507,11 +509,12 @@ to P-6). The fixes are in the plan; the trials that cover them come before the b
      - medium
      - Measure 2 is counted after measure 1 (1.3 mW), and the sizing trial is repeated on the tree that follows
        the RTL measures.
-     - Sizing trial on the placed database of the changed RTL. Not yet run.
+     - Q1 to Q3 sized the tree of the changed RTL in the flow (record R22).
    * - P-6
      - Lesser points: the write-data gating needs 350 to 610 gates, not 160; the new gates need ``scan_en`` as
        their test enable; the revision's two flops join two leaves, so each leaf near the revision registers
        needs room for one more sink; the clock latency change moves the port budgets' reference.
      - low
      - Stated in the plan; the integration notes will give the new insertion delay.
-     - The plan; the clock check's leaf counts near the revision registers.
+     - The plan; Q3's clock check: 214 leaves near the revision registers, 6 sinks at most. The integration notes
+       are not yet changed.
