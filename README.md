@@ -14,7 +14,13 @@ north-east notch with table A under FFT bank 1, table B in the south-east corner
 
 **State: release 1.0, at commit `6b7f164`.** Both revisions pass sign-off at the same locked limits from one
 `make signoff` of that commit (run P31), with the project's own checks passing on each. Release 1.0.1 is in
-preparation and not yet declared; its changes are in (commit `5e61dea`), and its release run is open (below).
+preparation and not yet declared: its commit is `e7f02a8`, and its release run is open (below).
+
+The head of `main` is ahead of both releases. It carries the power measures of release 1.1 (RTL, clock buffer
+sizing and the SRAM tap hang, below under "What is closed and what is open"), which have been built only to the
+clock tree and global route so far. The results in this README are those of release 1.0 and 1.0.1, whose RTL is
+that of `39af4ea`. Release 1.0.1 is built from its own commit: `git checkout e7f02a8`, then `make signoff` from an
+empty `build/` (with `signoff` and the tools of "Tools and commands" installed).
 
 * Base: **SIGNOFF PASS** (30 checks passed, `record` holding the figures to `runs/signoff.csv`; `signoff/pending`
   empty at P31): setup +0.061 ns at slow, hold +0.031 ns at fast, every check of both modes at slow, typical and fast met.
@@ -194,7 +200,13 @@ Open:
   sign-off and own checks, but not as one run of one commit.
 * Power recovery at full load (release 1.1): the plan's section "Power at full load" splits P32's 67.04 mW by unit
   and kind (`make power-split`) and lists the measures for 15% less, reviewed (design review, section "Power
-  review"). None is built yet.
+  review"). Five RTL measures (FFT registers behind gates, no dead bank-0 writes, the refine read index held, read
+  enables low while idle, FFT write data only on writing ports, the descriptor wait loaded only on a grant) and
+  the clock buffer sizing are on `main`. Built to the clock tree (runs Q1 to Q3, 4 threads), they estimate 49.8
+  mW at full load against 66.8 mW for P32's tree by the same estimate (`make placed-power`), and the clock check
+  passes with 0.347 ns of skew at slow against its 0.35 ns limit. The store's write-data gating was tried and not
+  kept (1.6 ns of slack lost at placement). Not yet done: routing, closure and sign-off of the new base, the two
+  ECOs on it, and the release run of 1.1. Runs, record R22.
 * The ECO revision's update path closes with two-cycle paths from the gradient and azimuth step registers
   (`eco/update_path.sdc`). On one cycle it read -0.213 ns at slow (from `u_newton/u_combine/gb[15]`), because the
   gradient clamp's gates, which have no stronger size, lie on about 700 um of wire between the gradient registers
