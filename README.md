@@ -200,7 +200,7 @@ Open:
   sign-off and own checks, but not as one run of one commit.
 * Power recovery at full load (release 1.1): the plan's section "Power at full load" splits P32's 67.04 mW by unit
   and kind (`make power-split`) and lists the measures for 15% less, reviewed (design review, section "Power
-  review"). Five RTL measures (FFT registers behind gates, no dead bank-0 writes, the refine read index held, read
+  review"). Six RTL measures (FFT registers behind gates, no dead bank-0 writes, the refine read index held, read
   enables low while idle, FFT write data only on writing ports, the descriptor wait loaded only on a grant) and
   the clock buffer sizing are on `main`. Built to the clock tree (runs Q1 to Q3, 4 threads), they estimate 49.8
   mW at full load against 66.8 mW for P32's tree by the same estimate (`make placed-power`), and the clock check
