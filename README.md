@@ -14,7 +14,10 @@ north-east notch with table A under FFT bank 1, table B in the south-east corner
 
 **State: release 1.0, at commit `6b7f164`.** Both revisions pass sign-off at the same locked limits from one
 `make signoff` of that commit (run P31), with the project's own checks passing on each. Release 1.0.1 is in
-preparation and not yet declared: its commit is `e7f02a8`, and its release run is open (below).
+preparation and not yet declared: its commit is `e7f02a8`, and its release run P33 (`make signoff` from an
+empty build folder) has so far signed off the base at that commit (SIGNOFF PASS, 30 checks, `lock` and `record`
+passing, own checks passing, final netlist identical to P28's); the ECO revision's part of that run is open
+(below).
 
 The head of `main` is ahead of both releases. It carries the power measures of release 1.1 (RTL, clock buffer
 sizing and the SRAM tap hang, below under "What is closed and what is open"), which have been built only to the
@@ -195,9 +198,10 @@ Closed:
 
 Open:
 
-* Release 1.0.1: one `make signoff` of the 1.0.1 commit from an empty build folder through both revisions, with
-  `make handoff` from its databases. P32 rebuilt the base from an empty folder and E4 both ECOs on it, each with its
-  sign-off and own checks, but not as one run of one commit.
+* Release 1.0.1: the release run P33 of `e7f02a8` has built and signed off the base from an empty build folder;
+  its ECO part (both ECOs to GDS, the revision's own checks and sign-off) and `make handoff` from its databases
+  are still to run, from its kept build folder (Runs, record R23). E4 built both ECOs on P32's identical base with
+  the revision's sign-off and own checks passing, but not within one run of one commit.
 * Power recovery at full load (release 1.1): the plan's section "Power at full load" splits P32's 67.04 mW by unit
   and kind (`make power-split`) and lists the measures for 15% less, reviewed (design review, section "Power
   review"). Six RTL measures (FFT registers behind gates, no dead bank-0 writes, the refine read index held, read
