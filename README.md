@@ -208,8 +208,9 @@ Open:
   enables low while idle, FFT write data only on writing ports, the descriptor wait loaded only on a grant) and
   the clock buffer sizing are on `main`. Built to the clock tree (runs Q1 to Q3, 4 threads), they estimate 49.8
   mW at full load against 66.8 mW for P32's tree by the same estimate (`make placed-power`), and the clock check
-  passes with 0.347 ns of skew at slow against its 0.35 ns limit. The store's write-data gating was tried and not
-  kept (1.6 ns of slack lost at placement). Not yet done: routing, closure and sign-off of the new base, the two
+  passes with 0.347 ns of skew at slow against its 0.35 ns limit. Q3's global route has no overflow and reads
+  -0.796 ns with 33.3 ns of TNS (P32: -0.739 ns, 13.5 ns). The store's write-data gating was tried and not kept
+  (1.6 ns of slack lost at placement). Not yet done: routing, closure and sign-off of the new base, the two
   ECOs on it, and the release run of 1.1. Runs, record R22.
 * The ECO revision's update path closes with two-cycle paths from the gradient and azimuth step registers
   (`eco/update_path.sdc`). On one cycle it read -0.213 ns at slow (from `u_newton/u_combine/gb[15]`), because the
