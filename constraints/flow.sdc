@@ -23,5 +23,7 @@ set_false_path -setup -from [get_clocks clk_core] -to $csr_outputs
 # shift-only paths
 # scan_en and rst_n through the reset bypass switch in shift alone, where clk_core runs at 40.0 ns and every port has
 # 10.0 ns of it. The flow bounds them by that budget (40.0 - 10.0 - 0.22 ns) rather than by the functional period,
-# so that repair does not size the 7,200-load scan enable and reset trees for 7.30 ns. Sign-off times both in shift.
+# so that repair does not size the 7,200-load scan enable and reset trees for 7.30 ns. Sign-off's shift mode times
+# scan_en to every scan select pin and clock gate test enable for setup and hold, and bounds rst_n by one shift
+# period.
 set_max_delay -ignore_clock_latency 29.78 -from [get_ports {scan_en rst_n}]

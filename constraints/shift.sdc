@@ -3,9 +3,10 @@ create_clock -name clk_core -period 40.0 [get_ports clk_core]
 create_clock -name clk_csr -period 40.0 [get_ports clk_csr]
 
 # test pins
-# Scan shift: every flop takes its scan input, and the test clock mux puts the register block on clk_core,
-# so clk_csr stops at the mux and every chain shifts on one clock.
-set_case_analysis 1 [get_ports scan_en]
+# Scan shift: the test clock mux puts the register block on clk_core, so clk_csr stops at the mux and every chain
+# shifts on one clock. scan_en is left free and timed as data, so that its tree to every scan flop's select pin and
+# every clock gate's test enable meets the port budget for setup and hold; the functional paths are timed with it
+# at the shift period.
 set_case_analysis 1 [get_ports test_mode]
 
 source constraints/environment.sdc

@@ -53,37 +53,6 @@ proc ::sram_tap_arrival {tap} {
   return [expr {$sum / $count}]
 }
 
-# mean arrival at a net's loads other than a tap
-proc ::sram_load_arrival {net tap} {
-  set sum 0.0
-  set count 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] || [$iterm getInst] eq $tap} {
-      continue
-    }
-    set sum [expr {$sum + [get_property [sram_pin $iterm] arrival_max_rise]}]
-    incr count
-  }
-  return [expr {$count ? $sum / $count : 0.0}]
-}
-
-# The tap's wire slows the net's other loads, by up to 0.2 ns where flow/clock_buffer_size.tcl made its buffer
-# small and the branch passes have already padded the branches below: the buffer is sized up until they arrive
-# within 0.02 ns of their time before the tap.
-proc ::sram_compensate {net tap before} {
-  set driver [[sram_driver $net] getInst]
-  set sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-  estimate_parasitics -placement
-  while {[sram_load_arrival $net $tap] > $before + 0.02} {
-    set index [lsearch $sizes [[$driver getMaster] getName]]
-    if {$index < 0 || $index == [llength $sizes] - 1} {
-      return
-    }
-    replace_cell [get_cells [$driver getName]] [lindex $sizes [expr {$index + 1}]]
-    estimate_parasitics -placement
-  }
-}
-
 # mean register arrival on clk_core
 set sum 0.0
 set count 0
@@ -175,35 +144,20 @@ foreach tap [lsort -command {apply {{a b} {string compare [$a getName] [$b getNa
   if {![llength $candidates]} {
     utl::error FLW 966 "clock_sram_hang: no free clock net within reach of [$tap getName]"
   }
-  # Each candidate is timed with its buffer already sized for the tap (sram_compensate), since that sizing moves
-  # the tap's own arrival too.
   set input [$tap findITerm A]
   set chosen ""
   foreach candidate [lrange $candidates 0 [expr {$::sram_trials - 1}]] {
     set net [lindex $candidate 1]
-    set driver [[sram_driver $net] getInst]
-    set original [[$driver getMaster] getName]
-    estimate_parasitics -placement
-    set before [sram_load_arrival $net $tap]
     $input connect $net
-    sram_compensate $net $tap $before
+    estimate_parasitics -placement
     set arrival [sram_tap_arrival $tap]
-    set size [[$driver getMaster] getName]
     $input disconnect
-    if {$size ne $original} {
-      replace_cell [get_cells [$driver getName]] $original
-    }
     if {$chosen eq "" || abs($arrival - $target) < abs($chosen_arrival - $target)} {
       set chosen $net
       set chosen_arrival $arrival
-      set chosen_size $size
     }
   }
   $input connect $chosen
-  set driver [[sram_driver $chosen] getInst]
-  if {[[$driver getMaster] getName] ne $chosen_size} {
-    replace_cell [get_cells [$driver getName]] $chosen_size
-  }
   set free_nets [lsearch -all -inline -not -exact $free_nets $chosen]
   utl::info FLW 967 [format "clock_sram_hang: %s on %s (driver %s), SRAM clock pins at %.3f ns" [$tap getName] \
     [$chosen getName] [[[sram_driver $chosen] getInst] getName] $chosen_arrival]

@@ -1,7 +1,7 @@
 # after the tree (sourced by POST_CTS_TCL): nets over the fanout limit split, far registers buffered, leaves near
 # the revision registers split, the tree builder's delay buffers out, far-fed leaves moved to nearer parents,
-# buffers sized for their loads, branches balanced by timing, SRAM taps hung on the tree, early leaves padded;
-# timing repair follows in flow/cts_repair.tcl; reads and writes the clock tree database
+# branches balanced by timing, SRAM taps hung on the tree, early leaves padded; timing repair follows in
+# flow/cts_repair.tcl; reads and writes the clock tree database
 source $::env(FLOW_SCRIPTS)/clock_fanout_split.tcl
 source $::env(FLOW_SCRIPTS)/clock_far_sinks.tcl
 source $::env(FLOW_SCRIPTS)/clock_eco_leaves.tcl
@@ -13,8 +13,6 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 source $::env(FLOW_SCRIPTS)/clock_leaf_rehang.tcl
-estimate_parasitics -placement
-source $::env(FLOW_SCRIPTS)/clock_buffer_size.tcl
 estimate_parasitics -placement
 source $::env(FLOW_SCRIPTS)/clock_tree_balance.tcl
 source $::env(FLOW_SCRIPTS)/clock_sram_hang.tcl

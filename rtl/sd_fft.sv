@@ -31,6 +31,7 @@ module sd_fft
   localparam int STAGE_CYCLES = BUTTERFLIES + WRITE_LATENCY;
 
   typedef struct packed {
+    logic       valid;
     logic [2:0] stage;
     logic [5:0] position;
   } step_t;
@@ -46,27 +47,6 @@ module sd_fft
   logic       take;
   logic [5:0] position;
   logic [5:0] span;
-
-  logic       read_valid_q;
-  logic       step1_valid_q;
-  logic       step2_valid_q;
-  logic       step3_valid_q;
-  logic       step4_valid_q;
-  logic       step5_valid_q;
-  logic       write_valid_q;
-  logic       snap_load_q;
-  logic       result_load_q;
-  logic       power_load_q;
-  logic       last_write_q;
-  logic       write0_live_q;
-  logic       read_clk;
-  logic       step1_clk;
-  logic       step2_clk;
-  logic       snap_clk;
-  logic       operand_clk;
-  logic       step4_clk;
-  logic       step5_clk;
-  logic       write_clk;
 
   step_t      read_q;
   logic [5:0] read_partner_q;
@@ -117,9 +97,6 @@ module sd_fft
   logic        bank0_a_write;
   logic [7:0]  bank0_a_addr;
   logic [31:0] bank0_a_wdata;
-  logic [31:0] bank0_b_wdata;
-  logic [31:0] bank1_a_wdata;
-  logic [31:0] bank1_b_wdata;
   logic [7:0]  bank0_b_addr;
   logic [7:0]  bank1_a_addr;
   logic [7:0]  bank1_b_addr;
@@ -179,186 +156,67 @@ module sd_fft
 
   assign span = 6'd32 >> stage_q;
 
-  // butterfly steps from read to write: valid bits on the free clock, each step's fields behind its gate
+  // butterfly steps from read to write
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_valid_q <= 1'b0;
-      step1_valid_q <= 1'b0;
-      step2_valid_q <= 1'b0;
-      step3_valid_q <= 1'b0;
-      step4_valid_q <= 1'b0;
-      step5_valid_q <= 1'b0;
-      write_valid_q <= 1'b0;
-      snap_load_q <= 1'b0;
-      result_load_q <= 1'b0;
-      power_load_q <= 1'b0;
-      last_write_q <= 1'b0;
-      write0_live_q <= 1'b0;
-    end else begin
-      read_valid_q <= read_next && !clear;
-      step1_valid_q <= read_valid_q && !clear;
-      step2_valid_q <= step1_valid_q && !clear;
-      step3_valid_q <= step2_valid_q && !clear;
-      step4_valid_q <= step3_valid_q && !clear;
-      step5_valid_q <= step4_valid_q && !clear;
-      write_valid_q <= step5_valid_q && !clear;
-      snap_load_q <= read_valid_q && !clear && read_q.stage == 3'd0;
-      result_load_q <= step4_valid_q && !clear && step4_q.stage != 3'(LAST_STAGE);
-      power_load_q <= step4_valid_q && !clear && step4_q.stage == 3'(LAST_STAGE);
-      last_write_q <= power_load_q && !clear;
-      write0_live_q <= step5_valid_q && !clear && step5_q.stage[0] && step5_q.stage != 3'(LAST_STAGE);
-    end
-  end
-
-  sd_clock_gate u_read_gate (
-    .clk(clk),
-    .enable(read_next),
-    .test_enable(scan_en),
-    .gated_clk(read_clk)
-  );
-
-  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_q <= '0;
       read_partner_q <= '0;
+      step1_q <= '0;
+      step2_q <= '0;
+      step3_q <= '0;
+      step4_q <= '0;
+      step5_q <= '0;
+      write_q <= '0;
+      write_bank_q <= 1'b0;
+      write_partner_q <= '0;
     end else begin
+      read_q.valid <= read_next && !clear;
       read_q.stage <= stage_q;
       read_q.position <= position;
       read_partner_q <= position | span;
-    end
-  end
-
-  sd_clock_gate u_step1_gate (
-    .clk(clk),
-    .enable(read_valid_q),
-    .test_enable(scan_en),
-    .gated_clk(step1_clk)
-  );
-
-  always_ff @(posedge step1_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      step1_q <= '0;
-    end else begin
       step1_q <= read_q;
+      step1_q.valid <= read_q.valid && !clear;
+      step2_q <= step1_q;
+      step2_q.valid <= step1_q.valid && !clear;
+      step3_q <= step2_q;
+      step3_q.valid <= step2_q.valid && !clear;
+      step4_q <= step3_q;
+      step4_q.valid <= step3_q.valid && !clear;
+      step5_q <= step4_q;
+      step5_q.valid <= step4_q.valid && !clear;
+      write_q <= step5_q;
+      write_q.valid <= step5_q.valid && !clear;
+      write_bank_q <= !step5_q.stage[0];
+      write_partner_q <= step5_q.position | step5_span;
     end
   end
+
+  assign step5_span = 6'd32 >> step5_q.stage;
 
   // stage 0 input from the snapshot buffer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       index_q <= '0;
-    end else if (read_valid_q && read_q.stage == 3'd0) begin
-      index_q <= read_q.position[4:0];
-    end
-  end
-
-  assign fft_index = index_q;
-
-  sd_clock_gate u_snap_gate (
-    .clk(clk),
-    .enable(snap_load_q),
-    .test_enable(scan_en),
-    .gated_clk(snap_clk)
-  );
-
-  always_ff @(posedge snap_clk or negedge rst_n) begin
-    if (!rst_n) begin
       snap_q <= '0;
-    end else begin
-      snap_q <= fft_sample;
-    end
-  end
-
-  sd_clock_gate u_step2_gate (
-    .clk(clk),
-    .enable(step1_valid_q),
-    .test_enable(scan_en),
-    .gated_clk(step2_clk)
-  );
-
-  always_ff @(posedge step2_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      step2_q <= '0;
       select_snapshot_q <= 1'b0;
       select_bank1_q <= 1'b0;
-    end else begin
-      step2_q <= step1_q;
-      select_snapshot_q <= step1_q.stage == 3'd0;
-      select_bank1_q <= step1_q.stage[0];
-    end
-  end
-
-  sd_clock_gate u_operand_gate (
-    .clk(clk),
-    .enable(step2_valid_q),
-    .test_enable(scan_en),
-    .gated_clk(operand_clk)
-  );
-
-  always_ff @(posedge operand_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      step3_q <= '0;
       last_stage_q <= 1'b0;
       a_operand_q <= '0;
       b_operand_q <= '0;
     end else begin
-      step3_q <= step2_q;
+      if (read_q.valid && read_q.stage == 3'd0) begin
+        index_q <= read_q.position[4:0];
+      end
+      snap_q <= fft_sample;
+      select_snapshot_q <= step1_q.stage == 3'd0;
+      select_bank1_q <= step1_q.stage[0];
       last_stage_q <= step2_q.stage == 3'(LAST_STAGE);
       a_operand_q <= a_operand;
       b_operand_q <= b_operand;
     end
   end
 
-  sd_clock_gate u_step4_gate (
-    .clk(clk),
-    .enable(step3_valid_q),
-    .test_enable(scan_en),
-    .gated_clk(step4_clk)
-  );
-
-  always_ff @(posedge step4_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      step4_q <= '0;
-    end else begin
-      step4_q <= step3_q;
-    end
-  end
-
-  sd_clock_gate u_step5_gate (
-    .clk(clk),
-    .enable(step4_valid_q),
-    .test_enable(scan_en),
-    .gated_clk(step5_clk)
-  );
-
-  always_ff @(posedge step5_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      step5_q <= '0;
-    end else begin
-      step5_q <= step4_q;
-    end
-  end
-
-  assign step5_span = 6'd32 >> step5_q.stage;
-
-  sd_clock_gate u_write_gate (
-    .clk(clk),
-    .enable(step5_valid_q),
-    .test_enable(scan_en),
-    .gated_clk(write_clk)
-  );
-
-  always_ff @(posedge write_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      write_q <= '0;
-      write_bank_q <= 1'b0;
-      write_partner_q <= '0;
-    end else begin
-      write_q <= step5_q;
-      write_bank_q <= !step5_q.stage[0];
-      write_partner_q <= step5_q.position | step5_span;
-    end
-  end
+  assign fft_index = index_q;
 
   // operands, registered: stage 0 takes the snapshot and a zero partner, stage s bank s mod 2
   always_comb begin
@@ -389,11 +247,6 @@ module sd_fft
   sd_fft_butterfly u_butterfly (
     .clk(clk),
     .rst_n(rst_n),
-    .scan_en(scan_en),
-    .operand_load(step3_valid_q),
-    .product_load(step4_valid_q),
-    .result_load(result_load_q),
-    .power_load(power_load_q),
     .a_operand(a_operand_q),
     .b_operand(b_operand_q),
     .twiddle_index(twiddle_index),
@@ -404,18 +257,16 @@ module sd_fft
     .b_power(b_power)
   );
 
-  // Bank ports; stage s reads bank s mod 2 and writes the other. Stage 5's writes to bank 0 leave the macro idle,
-  // since stage 1 of the next detection overwrites them before any read. They still hold off the ring in their
-  // cycles, so that descriptor timing stays as it was.
-  assign read0 = read_valid_q && read_q.stage != 3'd0 && !read_q.stage[0];
-  assign read1 = read_valid_q && read_q.stage[0];
-  assign write0 = write_valid_q && !write_bank_q;
-  assign write1 = write_valid_q && write_bank_q;
+  // bank ports; stage s reads bank s mod 2 and writes the other
+  assign read0 = read_q.valid && read_q.stage != 3'd0 && !read_q.stage[0];
+  assign read1 = read_q.valid && read_q.stage[0];
+  assign write0 = write_q.valid && !write_bank_q;
+  assign write1 = write_q.valid && write_bank_q;
   assign ring_grant = ring_request && !read0 && !write0;
   assign ring_read = ring_grant && !ring_write;
 
-  assign bank0_a_enable = read0 || write0_live_q || ring_grant;
-  assign bank0_a_write = write0_live_q || (ring_grant && ring_write);
+  assign bank0_a_enable = read0 || write0 || ring_grant;
+  assign bank0_a_write = write0 || (ring_grant && ring_write);
 
   always_comb begin
     if (write0) begin
@@ -427,11 +278,7 @@ module sd_fft
     end
   end
 
-  // write data only on a writing port
-  assign bank0_a_wdata = write0_live_q ? a_result : ring_wdata;
-  assign bank0_b_wdata = b_result & {32{write0_live_q}};
-  assign bank1_a_wdata = a_result & {32{write1}};
-  assign bank1_b_wdata = b_result & {32{write1}};
+  assign bank0_a_wdata = write0 ? a_result : ring_wdata;
 
   assign bank0_b_addr = write0 ? {2'b00, write_partner_q} : {2'b00, read_partner_q};
   assign bank1_a_addr = write1 ? {2'b00, write_q.position} : {2'b00, read_q.position};
@@ -444,10 +291,10 @@ module sd_fft
     .a_addr(bank0_a_addr),
     .a_wdata(bank0_a_wdata),
     .a_rdata(bank0_a_rdata),
-    .b_enable(read0 || write0_live_q),
-    .b_write(write0_live_q),
+    .b_enable(read0 || write0),
+    .b_write(write0),
     .b_addr(bank0_b_addr),
-    .b_wdata(bank0_b_wdata),
+    .b_wdata(b_result),
     .b_rdata(bank0_b_rdata)
   );
 
@@ -456,12 +303,12 @@ module sd_fft
     .a_enable(read1 || write1),
     .a_write(write1),
     .a_addr(bank1_a_addr),
-    .a_wdata(bank1_a_wdata),
+    .a_wdata(a_result),
     .a_rdata(bank1_a_rdata),
     .b_enable(read1 || write1),
     .b_write(write1),
     .b_addr(bank1_b_addr),
-    .b_wdata(bank1_b_wdata),
+    .b_wdata(b_result),
     .b_rdata(bank1_b_rdata)
   );
 
@@ -471,33 +318,10 @@ module sd_fft
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(read0 && write0) && !(read1 && write1));
-      assert (write0_live_q == (write0 && write_q.stage != 3'(LAST_STAGE)));
-      if (step2_valid_q && step2_q.stage != 3'd0) begin
+      if (step2_q.valid && step2_q.stage != 3'd0) begin
         assert (int'(a_operand.i) * int'(a_operand.i) + int'(a_operand.q) * int'(a_operand.q) <= 23200 * 23200);
         assert (int'(b_operand.i) * int'(b_operand.i) + int'(b_operand.q) * int'(b_operand.q) <= 23200 * 23200);
       end
-    end
-  end
-
-  // step registers hold unless the step before them was valid
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert ($past(read_next) || {read_q, read_partner_q} == $past({read_q, read_partner_q}));
-      assert ($past(read_valid_q) || step1_q == $past(step1_q));
-      assert ($past(step1_valid_q) || step2_q == $past(step2_q));
-      assert ($past(step1_valid_q) || select_snapshot_q == $past(select_snapshot_q));
-      assert ($past(step1_valid_q) || select_bank1_q == $past(select_bank1_q));
-      assert ($past(step1_valid_q && step1_q.stage == 3'd0) || snap_q == $past(snap_q));
-      assert ($past(step2_valid_q) || {step3_q, last_stage_q} == $past({step3_q, last_stage_q}));
-      assert ($past(step2_valid_q) || {a_operand_q, b_operand_q} == $past({a_operand_q, b_operand_q}));
-      assert ($past(step3_valid_q) || step4_q == $past(step4_q));
-      assert ($past(step4_valid_q) || step5_q == $past(step5_q));
-      assert ($past(step5_valid_q) || write_q == $past(write_q));
-      assert ($past(step5_valid_q) || {write_bank_q, write_partner_q} == $past({write_bank_q, write_partner_q}));
-      assert ($past(step5_valid_q && step5_q.stage != 3'(LAST_STAGE)) || a_result == $past(a_result));
-      assert ($past(step5_valid_q && step5_q.stage != 3'(LAST_STAGE)) || b_result == $past(b_result));
-      assert ($past(step5_valid_q && step5_q.stage == 3'(LAST_STAGE)) || a_power == $past(a_power));
-      assert ($past(step5_valid_q && step5_q.stage == 3'(LAST_STAGE)) || b_power == $past(b_power));
     end
   end
 
@@ -563,7 +387,7 @@ module sd_fft
     .rst_n(rst_n),
     .clear(clear),
     .scan_en(scan_en),
-    .result_valid(last_write_q),
+    .result_valid(write_q.valid && write_q.stage == 3'(LAST_STAGE)),
     .result_position(write_q.position),
     .a_power(a_power),
     .b_power(b_power),

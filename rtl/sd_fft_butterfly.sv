@@ -3,11 +3,6 @@ module sd_fft_butterfly
 (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
-  input  logic        operand_load,
-  input  logic        product_load,
-  input  logic        result_load,
-  input  logic        power_load,
   input  sample_t     a_operand,
   input  sample_t     b_operand,
   input  logic [4:0]  twiddle_index,
@@ -32,21 +27,21 @@ module sd_fft_butterfly
   logic signed [17:0] difference_up_i;
   logic signed [17:0] difference_up_q;
   sample_t            last_b;
-  logic               operand_clk;
-  logic               product_clk;
-  logic               result_clk;
-  logic               power_clk;
 
   sample_t            half_q;
   sample_t            half_delay_q;
+  logic               last_stage_q;
+  logic               last_stage_delay_q;
   logic signed [16:0] x_q [4];
   logic signed [15:0] y_q [4];
   logic signed [31:0] product_q [4];
+  sample_t            last_b_q;
 
   logic signed [32:0] rotated_i;
   logic signed [32:0] rotated_q;
   logic signed [15:0] shifted_i;
   logic signed [15:0] shifted_q;
+  sample_t            b_next;
   sample_t            a_result_q;
   sample_t            b_result_q;
   logic [31:0]        a_power_q;
@@ -131,22 +126,17 @@ module sd_fft_butterfly
   assign last_b.q = last_stage_scale(difference_q, difference_down_q, difference_up_q, a_operand.q > b_operand.q);
 
   // multiplier operands: the twiddle rotation, or in the last stage the squares of both results
-  sd_clock_gate u_operand_gate (
-    .clk(clk),
-    .enable(operand_load),
-    .test_enable(scan_en),
-    .gated_clk(operand_clk)
-  );
-
-  always_ff @(posedge operand_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       half_q <= '0;
+      last_stage_q <= 1'b0;
       for (int k = 0; k < 4; k++) begin
         x_q[k] <= '0;
         y_q[k] <= '0;
       end
     end else begin
       half_q <= half;
+      last_stage_q <= last_stage;
       if (last_stage) begin
         x_q[0] <= 17'(half.i);
         y_q[0] <= half.i;
@@ -170,21 +160,19 @@ module sd_fft_butterfly
   end
 
   // products, 17 x 16 bits with registered inputs and outputs
-  sd_clock_gate u_product_gate (
-    .clk(clk),
-    .enable(product_load),
-    .test_enable(scan_en),
-    .gated_clk(product_clk)
-  );
-
-  always_ff @(posedge product_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       half_delay_q <= '0;
+      last_stage_delay_q <= 1'b0;
+      last_b_q <= '0;
       for (int k = 0; k < 4; k++) begin
         product_q[k] <= '0;
       end
     end else begin
       half_delay_q <= half_q;
+      last_stage_delay_q <= last_stage_q;
+      last_b_q.i <= y_q[2];
+      last_b_q.q <= y_q[3];
       for (int k = 0; k < 4; k++) begin
         product_q[k] <= 32'(x_q[k] * y_q[k]);
       end
@@ -197,37 +185,24 @@ module sd_fft_butterfly
   assign shifted_i = rotated_i[31:16];
   assign shifted_q = rotated_q[31:16];
 
-  sd_clock_gate u_result_gate (
-    .clk(clk),
-    .enable(result_load),
-    .test_enable(scan_en),
-    .gated_clk(result_clk)
-  );
-
-  always_ff @(posedge result_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      a_result_q <= '0;
-      b_result_q <= '0;
-    end else begin
-      a_result_q <= half_delay_q;
-      // no rotation exceeds 23,202 (see sd_fft), so the specification's 16-bit clamp never acts
-      b_result_q.i <= shifted_i;
-      b_result_q.q <= shifted_q;
+  // no rotation exceeds 23,202 (see sd_fft), so the specification's 16-bit clamp never acts
+  always_comb begin
+    b_next.i = shifted_i;
+    b_next.q = shifted_q;
+    if (last_stage_delay_q) begin
+      b_next = last_b_q;
     end
   end
 
-  sd_clock_gate u_power_gate (
-    .clk(clk),
-    .enable(power_load),
-    .test_enable(scan_en),
-    .gated_clk(power_clk)
-  );
-
-  always_ff @(posedge power_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      a_result_q <= '0;
+      b_result_q <= '0;
       a_power_q <= '0;
       b_power_q <= '0;
     end else begin
+      a_result_q <= half_delay_q;
+      b_result_q <= b_next;
       a_power_q <= rotated_i[31:0];
       b_power_q <= rotated_q[31:0];
     end
@@ -237,22 +212,5 @@ module sd_fft_butterfly
   assign b_result = b_result_q;
   assign a_power = a_power_q;
   assign b_power = b_power_q;
-
-  // operands and products hold unless their step is valid
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert ($past(operand_load) || half_q == $past(half_q));
-      assert ($past(product_load) || half_delay_q == $past(half_delay_q));
-    end
-  end
-
-  for (genvar k = 0; k < 4; k++) begin : gen_hold
-    always_ff @(posedge clk) begin
-      if (rst_n) begin
-        assert ($past(operand_load) || x_q[k] == $past(x_q[k]) && y_q[k] == $past(y_q[k]));
-        assert ($past(product_load) || product_q[k] == $past(product_q[k]));
-      end
-    end
-  end
 
 endmodule

@@ -20,7 +20,6 @@ module sd_fft_peak (
   logic        candidate_last_q;
   logic [5:0]  candidate_bin_q;
   logic [31:0] candidate_power_q;
-  logic        candidate_clk;
 
   logic        best_full_q;
   logic        best_entry_q;
@@ -42,25 +41,12 @@ module sd_fft_peak (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       candidate_valid_q <= 1'b0;
-    end else begin
-      candidate_valid_q <= result_valid && !clear;
-    end
-  end
-
-  sd_clock_gate u_candidate_gate (
-    .clk(clk),
-    .enable(result_valid),
-    .test_enable(scan_en),
-    .gated_clk(candidate_clk)
-  );
-
-  always_ff @(posedge candidate_clk or negedge rst_n) begin
-    if (!rst_n) begin
       candidate_first_q <= 1'b0;
       candidate_last_q <= 1'b0;
       candidate_bin_q <= '0;
       candidate_power_q <= '0;
     end else begin
+      candidate_valid_q <= result_valid && !clear;
       candidate_first_q <= result_position == 6'd0;
       candidate_last_q <= result_position == 6'd62;
       if (b_power > a_power) begin
@@ -136,16 +122,6 @@ module sd_fft_peak (
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(result_valid && best_full_q));
-    end
-  end
-
-  // candidates hold between results
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert ($past(result_valid) || candidate_first_q == $past(candidate_first_q));
-      assert ($past(result_valid) || candidate_last_q == $past(candidate_last_q));
-      assert ($past(result_valid) || candidate_bin_q == $past(candidate_bin_q));
-      assert ($past(result_valid) || candidate_power_q == $past(candidate_power_q));
     end
   end
 

@@ -68,10 +68,11 @@ module sd_ingest
       slot_q <= '0;
       error_q <= 1'b0;
     end else if (clear) begin
+      // A beat taken in the clear's cycle that ends a misframed detection still counts as a discard.
       beat_q <= '0;
       drop_q <= 1'b0;
       slot_q <= '0;
-      error_q <= 1'b0;
+      error_q <= error_beat;
     end else begin
       error_q <= error_beat;
       if (in_frame) begin

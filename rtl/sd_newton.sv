@@ -313,9 +313,7 @@ module sd_newton
       release_read_q <= busy_next && cycle_next == 7'(READ_LAST)
                         && iteration_q == 2'(LAST_ITERATION);
       block_end_q <= 3'(7'd32 - 7'(ROT_LANES) * cycle_next) == 3'd0;
-      if (busy_next && cycle_next >= 7'(READ_FIRST) && cycle_next <= 7'(READ_LAST)) begin
-        read_element_q <= 5'(7'd32 - 7'(ROT_LANES) * (cycle_next - 7'd4));
-      end
+      read_element_q <= 5'(7'd32 - 7'(ROT_LANES) * (cycle_next - 7'd4));
       accumulate_block_q <= 2'((7'd32 - 7'(ROT_LANES) * (cycle_next - 7'd7)) >> 3);
     end
   end
@@ -323,13 +321,6 @@ module sd_newton
   always_ff @(posedge clk) begin
     if (busy_q) begin
       assert (cycle_q < 7'(ITERATION_BOUND));
-    end
-  end
-
-  // the read index holds outside the element reads
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (rotation_q || read_element_q == $past(read_element_q));
     end
   end
 

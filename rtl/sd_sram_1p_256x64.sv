@@ -11,7 +11,7 @@ module sd_sram_1p_256x64 (
     .A_CLK(clk),
     .A_MEN(enable),
     .A_WEN(write),
-    .A_REN(enable & ~write),
+    .A_REN(~write),
     .A_ADDR(addr),
     .A_DIN(wdata),
     .A_DLY(1'b1),
