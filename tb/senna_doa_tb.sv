@@ -774,7 +774,9 @@ module senna_doa_tb;
 
   always @(negedge clk_core) begin
     if (pump_taken) begin
-      record_beat(pump_beat);
+      // directed beats lie past the vectors' end line and are not part of the model's framing
+      if (pump_beat < beat_count)
+        record_beat(pump_beat);
       pump_busy = 1'b0;
       pump_taken = 1'b0;
     end
@@ -1117,6 +1119,87 @@ module senna_doa_tb;
     end
     wait_pump_idle();
     stream_done = 1'b1;
+  endtask
+
+  // A misframed detection ends in each core cycle around a clear. Each trial writes CONTROL = 3 and sends a
+  // detection of one beat, or of five, whose last beat carries snap_last. The last beat is taken one core cycle
+  // later at each trial, from before csr_req rises until after csr_ack rises. The clear acts in the core between
+  // those two edges, so one trial puts the beat in the clear's own cycle. On either side of the clear the beat ends
+  // a discarded detection, so every trial counts one discard and sets the framing error bit.
+  localparam int CLEAR_BEAT_LAST = MAX_BEATS - 1;
+  localparam int CLEAR_BEAT_INNER = MAX_BEATS - 2;
+  localparam int CLEAR_BEAT_LEAD = 8;
+  localparam int CLEAR_BEAT_OFFSETS = 64;
+
+  int clear_beat_trials = 0;
+
+  task automatic clear_beat_trial(int beats, int offset, output bit before_request, output bit after_ack);
+    logic [31:0] discards_before;
+    logic [31:0] discards_after;
+    logic [31:0] status;
+    real request_ns;
+    real ack_ns;
+    real taken_ns;
+    csr_write(ADDR_STATUS, 32'h1);
+    csr_read(ADDR_STATUS, status);
+    check_register("STATUS bit 0 before a clear-beat trial", status & 32'h1, 32'h0);
+    csr_read(ADDR_DISCARDS, discards_before);
+    fork
+      begin
+        wait_core_cycles(CLEAR_BEAT_LEAD);
+        csr_write(ADDR_CONTROL, 32'h3);
+      end
+      begin
+        wait (csr_req === 1'b1);
+        request_ns = $realtime;
+        wait (csr_ack === 1'b1);
+        ack_ns = $realtime;
+      end
+      begin
+        repeat (offset + 1) @(posedge clk_core);
+        for (int b = 0; b < beats; b++) begin
+          post_beat(b == beats - 1 ? CLEAR_BEAT_LAST : CLEAR_BEAT_INNER);
+          wait (!pump_next_valid);
+        end
+        wait_pump_idle();
+        // the pump frees a beat at the falling edge after the rising edge that took it
+        taken_ns = $realtime - core_half_ns;
+      end
+    join
+    before_request = taken_ns < request_ns;
+    after_ack = taken_ns > ack_ns;
+    wait_core_cycles(8);
+    csr_read(ADDR_DISCARDS, discards_after);
+    csr_read(ADDR_STATUS, status);
+    clear_beat_trials++;
+    check_register($sformatf("DISCARDS after a %0d-beat detection whose last beat was taken %0.1f ns after csr_req rose",
+                             beats, taken_ns - request_ns), discards_after, discards_before + 32'h1);
+    check_register($sformatf("STATUS bit 0 after a %0d-beat detection whose last beat was taken %0.1f ns after csr_req rose",
+                             beats, taken_ns - request_ns), status & 32'h1, 32'h1);
+  endtask
+
+  task automatic clear_beat_sweep();
+    bit before_request;
+    bit after_ack;
+    int beats;
+    if (beat_count > CLEAR_BEAT_INNER)
+      finish_fail($sformatf("the vectors leave no room for the directed beats (%0d beats)", beat_count));
+    beat_mem[CLEAR_BEAT_INNER] = {4'b0000, 32'hC1EA_0000, 64'h0};
+    beat_mem[CLEAR_BEAT_LAST] = {4'b0001, 32'hC1EA_0000, 64'h0};
+    csr_write(ADDR_CONTROL, 32'h1);
+    for (int shape = 0; shape < 2; shape++) begin
+      beats = shape == 0 ? 1 : 5;
+      after_ack = 1'b0;
+      for (int offset = 0; offset < CLEAR_BEAT_OFFSETS && !after_ack; offset++) begin
+        clear_beat_trial(beats, offset, before_request, after_ack);
+        if (offset == 0 && !before_request)
+          report_error($sformatf("clear-beat sweep of %0d-beat detections starts after csr_req rose", beats));
+      end
+      if (!after_ack)
+        report_error($sformatf("clear-beat sweep of %0d-beat detections never reached csr_ack", beats));
+    end
+    $display("NOTE clear-beat sweep: %0d trials of one-beat and five-beat detections", clear_beat_trials);
+    csr_write(ADDR_CONTROL, 32'h0);
   endtask
 
   // resets at stepped points of a register handshake, before traffic
@@ -1494,6 +1577,8 @@ module senna_doa_tb;
     wait (background_done);
     csr_lock();
     final_register_checks();
+    if (test_name == "clear")
+      clear_beat_sweep();
     csr_unlock();
     print_figures(1'b1);
     print_summary();
