@@ -421,7 +421,9 @@ Release review
 --------------
 
 Release 1.0 was read as a block's hand-off is read, against the requirements and the delivered records. Three
-findings changed what the hand-off claims (H-1 to H-3). Runs, record R21, gives the runs.
+findings changed what the hand-off claims (H-1 to H-3). Runs, record R21, gives the runs. A later reading of release
+1.0.1 found two faults in the design itself (H-4, H-5), which are mended in the RTL and the constraints and laid out
+again (Runs, record R24).
 
 .. list-table::
    :header-rows: 1
@@ -460,6 +462,21 @@ findings changed what the hand-off claims (H-1 to H-3). Runs, record R21, gives 
        beside each other.
      - P32 rebuilt the base from an empty build folder in 3 hours 4 minutes to P28's figures. The release run of
        the whole target is listed in the README.
+   * - H-4
+     - A misframed detection whose last beat is taken in the core cycle in which ``clear`` is high at ingest (a
+       one-beat detection, or a fifth beat with ``snap_last``) is neither counted in ``DISCARDS`` nor flagged in
+       ``STATUS`` bit 0, because the clear branch of the framing register loads its error flag with 0.
+     - medium
+     - The clear branch loads the error flag from that cycle's beat, as the other branch does.
+     - The bench's clear run sweeps the last beat across a clearing ``CONTROL`` write, 36 trials. It fails on the
+       RTL before the mend at the trials that meet the clear and passes after it, on both revisions.
+   * - H-5
+     - ``scan_en`` is held at 1 in shift and at 0 in functional mode by case analysis, so no sign-off mode times
+       its tree to the scan select pins and clock gate test enables, and the delivered SDCs have the same hole.
+     - medium
+     - Shift mode leaves ``scan_en`` free and times it as data against its 10.0 ns port budget, for setup and
+       hold, with the functional paths timed at 40.0 ns. The delivered shift SDC is written from it.
+     - P34's sign-off of both revisions and the read-back of the delivered SDCs (README, open items).
 
 Power review
 ------------

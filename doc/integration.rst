@@ -99,7 +99,7 @@ and fast SPEF on the netlist and the three timing models, each in a session of i
 (part of ``make handoff``) feeds the check damaged copies of the functional SDC (an unknown command, an unknown port,
 a ``source`` of the sign-off procedures, a missing file, a 7.20 ns clock) and fails unless the check rejects each.
 
-.. list-table:: Hand-off of the base, from the signed-off databases of runs P28 and P31 (the same figures)
+.. list-table:: Hand-off of the base in release 1.0, from the signed-off databases of runs P28 and P31 (the same figures), whose shift constraints held ``scan_en`` at 1
    :header-rows: 1
 
    * - mode
@@ -170,7 +170,9 @@ against the neighbours' registers.
      - 3.65 ns in ``func``, 10.0 ns of 40.0 ns in ``shift``
 
 * A budget binds both directions of its interface: ``snap_ready`` is held to 2.9 ns and ``res_ready`` to 3.65 ns.
-* In ``shift`` every port is held to 10.0 ns of the 40.0 ns clock.
+* In ``shift`` every port is held to 10.0 ns of the 40.0 ns clock. ``scan_en`` is timed there as data, for setup
+  and hold, to every scan flop's select pin and every clock gate's test enable, and the functional paths are timed
+  with it at 40.0 ns. Only ``test_mode`` is held by case analysis.
 * Every minimum input and output delay is 0 ns.
 * Inputs are driven by the equivalent of ``sg13g2_buf_4``, and outputs are loaded with 10 fF.
 * ``rst_n`` paths are bounded by one core period (7.30 ns, latency aside) and have no hold check. Both register port

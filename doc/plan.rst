@@ -134,9 +134,11 @@ Clocks and modes
   into ``clk_core``, acknowledge back); address, write data and read data are held and qualified by them. Each
   crossing is bounded by ``set_max_delay -ignore_clock_latency 7.30`` with no hold check.
 * Port budgets count from the mean clock arrival at the registers (``at_mean_arrival``).
-* Shift mode holds ``scan_en`` and ``test_mode`` at 1 by case analysis, runs ``clk_core`` at 40.0 ns and clocks
-  the register block from ``clk_core`` through the test clock mux. The flow times shift paths with the functional
-  constraints and both test pins free, so that shift paths get hold repair.
+* Shift mode holds ``test_mode`` at 1 by case analysis, runs ``clk_core`` at 40.0 ns and clocks the register
+  block from ``clk_core`` through the test clock mux. ``scan_en`` is timed there as data, so that its tree to every
+  scan select pin and clock gate test enable meets the 10.0 ns port budget for setup and hold, and the functional
+  paths are timed with it at 40.0 ns. The flow times shift paths with the functional constraints and both test pins
+  free, so that shift paths get hold repair.
 * Clock gates (``sg13g2_slgcp_1``) sit in the RTL on every register bank with an enable; their test enable is
   ``scan_en``.
 
@@ -313,7 +315,9 @@ Measures
 ~~~~~~~~
 
 Gains are estimates from P32's table and the kit's typical Liberty; only a sign-off run of the rebuilt block
-measures them. 15% of 67.04 mW is 10.06 mW.
+measures them. 15% of 67.04 mW is 10.06 mW. The measures below are not in the current RTL and flow: they were built
+to the clock tree and global route at commit ``2832b13`` (runs Q1 to Q3) and taken out again until their base is
+closed.
 
 .. list-table::
    :header-rows: 1

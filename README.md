@@ -13,17 +13,32 @@ routing view, halved): store column in the north-west with its four channels, FF
 north-east notch with table A under FFT bank 1, table B in the south-east corner.
 
 **State: release 1.0, at commit `6b7f164`.** Both revisions pass sign-off at the same locked limits from one
-`make signoff` of that commit (run P31), with the project's own checks passing on each. Release 1.0.1 is in
-preparation and not yet declared: its commit is `e7f02a8`, and its release run P33 (`make signoff` from an
-empty build folder) has so far signed off the base at that commit (SIGNOFF PASS, 30 checks, `lock` and `record`
-passing, own checks passing, final netlist identical to P28's); the ECO revision's part of that run is open
-(below).
+`make signoff` of that commit (run P31), with the project's own checks passing on each. The layout figures in this
+README are those of release 1.0 and of the later runs on its design (P32, P33, E4), whose RTL is that of `3059edd`.
 
-The head of `main` is ahead of both releases. It carries the power measures of release 1.1 (RTL, clock buffer
-sizing and the SRAM tap hang, below under "What is closed and what is open"), which have been built only to the
-clock tree and global route so far. The results in this README are those of release 1.0 and 1.0.1, whose RTL is
-that of `39af4ea`. Release 1.0.1 is built from its own commit: `git checkout e7f02a8`, then `make signoff` from an
-empty `build/` (with `signoff` and the tools of "Tools and commands" installed).
+The head of `main` is release 1.0.2 in preparation, not yet signed off. It is release 1.0.1's design (`e7f02a8`)
+with two mends:
+
+* Ingest: a misframed detection whose last beat was taken in the core cycle in which a clear acts was neither
+  counted in `DISCARDS` nor flagged in `STATUS` bit 0. The framing register now keeps that beat's error through the
+  clear. The bench's clear run sweeps such a beat across a clearing `CONTROL` write (36 trials). It fails on the RTL
+  before the mend and passes after it, on both revisions.
+* Constraints: sign-off's shift mode held `scan_en` at 1 by case analysis, and functional mode holds it at 0, so
+  no mode timed its tree. Shift mode now times `scan_en` as data against the 10.0 ns port budget of the 40.0 ns
+  clock, for setup and hold, to every scan select pin and clock gate test enable. The delivered shift SDC is written
+  from it.
+
+Both change the layout, so the base is rebuilt from RTL and both ECOs are derived on it again. The release run P34
+(`make signoff` of the head in a clean clone with an empty build folder) is in progress (Runs, record R24). Until it
+ends, neither revision of the head is signed off and the layout figures below remain release 1.0's.
+
+Release 1.0.1 (`e7f02a8`) is not declared. Its release run P33 signed off the base, but its ECO part did not run to
+its end before its build folder was lost, and the two mends above supersede it. It is built by `git checkout
+e7f02a8`, then `make signoff` from an empty `build/` (with `signoff` and the tools of "Tools and commands"
+installed). The power measures of release 1.1 are deferred. They are kept at commit `2832b13` and are not in the
+head's RTL or flow.
+
+Release 1.0:
 
 * Base: **SIGNOFF PASS** (30 checks passed, `record` holding the figures to `runs/signoff.csv`; `signoff/pending`
   empty at P31): setup +0.061 ns at slow, hold +0.031 ns at fast, every check of both modes at slow, typical and fast met.
@@ -66,7 +81,8 @@ P28 and E3 were the runs that first signed off each revision (`runs/reports/sign
 
 ## Targets and results
 
-RTL of commit `39af4ea` (frozen). Rows that name P28 are from its whole sign-off run (flow of `4c23029` on P27's
+Release 1.0, RTL of commit `3059edd` (frozen at `39af4ea`, with the core domain's release registers of
+`3059edd`). Rows that name P28 are from its whole sign-off run (flow of `4c23029` on P27's
 database from the route repair on, 8 threads, sign-off at `d8c8bcc`, `runs/reports/signoff_p28.txt`); rows that
 name P27 from the run before it (flow and sign-off at `5785cf6`, `runs/reports/signoff_p27.txt`); rows that name P26 from the run before it
 (flow and sign-off at `cb995a2`, `runs/reports/signoff_p26.txt`); rows that name P23 from the run before it (flow of
@@ -87,8 +103,8 @@ final netlists equal P28's and E3's, both sign-off runs' `record` checks matched
 | refiner iteration | 68 cycles | 65 cycles | 65 cycles | sign-off bench, every run |
 | snapshot-buffer loop | 480 cycles | 430 cycles | 430 cycles | sign-off bench, every run |
 | descriptor wait | 256 cycles | 65 cycles (66 worst over all runs) | 65 cycles | sign-off bench, every run |
-| coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | passes | P18 sign-off, CI; E3 sign-off |
-| mutants | sign-off bars | 93.3% (28 of 30), control 80% | passes | P18 sign-off, CI; E3 sign-off |
+| coverage | 90% of lines and branches | 100% of lines, 99.57% of branches | passes | function check of the head, the same at `e7f02a8` (record R24); P31 sign-off |
+| mutants | sign-off bars | 93.3% (28 of 30), control 75% (15 of 20), the survivors of record R3 | passes | function check of the head, the same at `e7f02a8` (record R24); P31 sign-off |
 | cells at synthesis | about 31,000 (`ROT_LANES` 1 or 2) | 66,794 logic cells with `ROT_LANES` = 1 (71,139 with ties and buffers) | 70,868 in the synthesized revision | P18 sign-off; E3 sign-off |
 | utilization over the L | 45% at the start | 44.70% (scan-mapped cells plus macros over the L core) | base's placement | P12, `scripts/check_utilization.py` |
 | outline | L, notch 40% x 45% | frozen: die 2,390 x 2,390 um, notch x 1,434 to 2,390 um, y 1,314.5 to 2,390 um | unchanged (frozen check) | synthesis of P4; E3 sign-off |
@@ -114,7 +130,8 @@ The locked size limit (1.5 times 62,000 cells) is met; the plan's figure is not.
 ## RTL freeze and outline
 
 RTL is frozen at commit `39af4ea`. From there on an RTL change needs a reason from a report, a review or a failing
-test, named in its commit. The outline that 45% utilization gave at freeze is fixed in `Makefile.flow`
+test, named in its commit. Release 1.0 adds the core domain's release registers (`3059edd`), and the head adds the
+ingest mend (`3cf6cf6`). The outline that 45% utilization gave at freeze is fixed in `Makefile.flow`
 (`OUTLINE_FIXED_SIDE`):
 
 | item | value |
@@ -173,7 +190,8 @@ Closed:
 * RTL of every unit at full size, frozen; unit benches for the front, beam, refiner and register block.
 * Top-level bench, ten runs on the base and twelve on the ECO revision, all passing; coverage and mutants in CI and
   in both sign-off runs; the four-state reset check in Icarus (`make x-check`, in CI).
-* Constraints for modes `func` and `shift`; the flow SDC bounds `scan_en` and the reset bypass by the shift budget.
+* Constraints for modes `func` and `shift`. Shift mode times `scan_en` for setup and hold, and the flow SDC bounds
+  `scan_en` and the reset bypass by the shift budget.
 * Flow to GDS as scripted stages, each redone only when its inputs' content changes: floorplan, scan, placement,
   clock tree with the SRAM branch, the split leaves near the revision registers and the clock buffers moved out of
   the store channels, far-fed leaves moved to nearer parents, global routing, detailed routing with antenna
@@ -198,20 +216,18 @@ Closed:
 
 Open:
 
-* Release 1.0.1: the release run P33 of `e7f02a8` has built and signed off the base from an empty build folder;
-  its ECO part (both ECOs to GDS, the revision's own checks and sign-off) and `make handoff` from its databases
-  are still to run, from its kept build folder (Runs, record R23). E4 built both ECOs on P32's identical base with
-  the revision's sign-off and own checks passing, but not within one run of one commit.
-* Power recovery at full load (release 1.1): the plan's section "Power at full load" splits P32's 67.04 mW by unit
-  and kind (`make power-split`) and lists the measures for 15% less, reviewed (design review, section "Power
-  review"). Six RTL measures (FFT registers behind gates, no dead bank-0 writes, the refine read index held, read
-  enables low while idle, FFT write data only on writing ports, the descriptor wait loaded only on a grant) and
-  the clock buffer sizing are on `main`. Built to the clock tree (runs Q1 to Q3, 4 threads), they estimate 49.8
-  mW at full load against 66.8 mW for P32's tree by the same estimate (`make placed-power`), and the clock check
-  passes with 0.347 ns of skew at slow against its 0.35 ns limit. Q3's global route has no overflow and reads
-  -0.796 ns with 33.3 ns of TNS (P32: -0.739 ns, 13.5 ns). The store's write-data gating was tried and not kept
-  (1.6 ns of slack lost at placement). Not yet done: routing, closure and sign-off of the new base, the two
-  ECOs on it, and the release run of 1.1. Runs, record R22.
+* Release 1.0.2: the release run P34 of the head, with both revisions' sign-off, own checks and `make handoff`
+  from its databases (Runs, record R24). Until it ends, `scan_en`'s timing in shift mode and the layout of the
+  ingest mend are not measured.
+* Release 1.0.1: not declared (above). E4 built both ECOs on P32's base, identical to P33's, with the revision's
+  sign-off and own checks passing, but not within one run of one commit.
+* Power recovery at full load (release 1.1), deferred: the plan's section "Power at full load" splits P32's 67.04 mW
+  by unit and kind (`make power-split`) and lists the measures for 15% less, reviewed (design review, section
+  "Power review"). Six RTL measures and a clock buffer sizing step were built to the clock tree and global route
+  at commit `2832b13` (runs Q1 to Q3). They estimate 49.8 mW at full load against 66.8 mW for P32's tree by the same
+  estimate (`make placed-power`), with 0.347 ns of skew at slow against the 0.35 ns limit and -0.796 ns with 33.3 ns
+  of TNS at global route (P32: -0.739 ns, 13.5 ns). They were taken out of the RTL and flow again because their base
+  has not been closed (Runs, record R22).
 * The ECO revision's update path closes with two-cycle paths from the gradient and azimuth step registers
   (`eco/update_path.sdc`). On one cycle it read -0.213 ns at slow (from `u_newton/u_combine/gb[15]`), because the
   gradient clamp's gates, which have no stronger size, lie on about 700 um of wire between the gradient registers
