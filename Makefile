@@ -35,7 +35,7 @@ coverage:
 # every stage to GDS, the project's own checks on the placed and routed design, and the whole sign-off run, then
 # the revision with both ECOs on the routed base with its disturbance count, supply grid check, patch proofs,
 # sign-off run, clock check and scan flush. Parts that do not need each other run side by side, at most
-# SIGNOFF_PARTS at once, each with its pinned thread count (flow 8, ECO stages 4, sign-off runs SIGNOFF_JOBS). Every
+# SIGNOFF_PARTS at once, each with its pinned thread count (flow 8, ECO stages 8, sign-off runs SIGNOFF_JOBS). Every
 # part runs to its end, and any failure fails the target.
 SIGNOFF_OUT := build/signoff/senna_doa
 SIGNOFF_PARTS := 6

@@ -8,7 +8,7 @@ ECO_WORK ?= $(FLOW_ROOT)/build/eco_flow
 ECO_SOURCE_1 ?= $(ECO_WORK)/src_step_limit
 ECO_FILES_1 ?= $(patsubst $(FLOW_ROOT)/%,$(ECO_SOURCE_1)/%,$(FLOW_RTL))
 ECO_FILES_2 ?= $(addprefix $(FLOW_ROOT)/,$(shell $(FLOW_PYTHON) -c 'import json; print(" ".join(json.load(open("$(FLOW_ROOT)/eco/design.json"))["files"]))'))
-ECO_THREADS ?= 4
+ECO_THREADS ?= 8
 
 ECO_VARIANT_1 := eco1
 ECO_VARIANT_2 := eco
