@@ -131,7 +131,8 @@ Both streams transfer a word at every rising edge of ``clk_core`` at which valid
 keeps valid high and its data unchanged until the transfer, and valid never waits for ready. The block follows these
 rules on ``res_valid`` and expects them on ``snap_valid``. ``snap_ready`` and ``res_valid`` come straight from
 flip-flops. ``snap_ready`` may rise and fall in any cycle, also in the middle of a detection: it is low while the store
-has no free slot, while ``enable`` is 0, during reset and in the cycle in which gather reads the store.
+has no free slot, while ``enable`` is 0, during reset and in the cycle in which gather reads the store (two cycles per
+detection).
 
 Register port
 -------------
@@ -144,14 +145,18 @@ The register port uses a four-phase handshake on ``clk_csr``.
 3. The host lowers ``csr_req``.
 4. The block lowers ``csr_ack``. The next request may start once ``csr_ack`` is low.
 
-A register access takes about 8 ``clk_csr`` cycles, and a table access waits in addition for a free cycle of the
-table's port (at most 68 ``clk_core`` cycles). ``csr_rdata`` keeps the last read value when ``csr_ack`` is low.
+For a register access ``csr_ack`` rises at most 6 ``clk_csr`` cycles after the first rising edge of ``clk_csr`` that
+samples ``csr_req`` high, also for a request raised as soon as ``csr_ack`` is low. A table access takes at most 7 such
+cycles and in addition its wait for a free cycle of the table's port (at most 68 ``clk_core`` cycles), rounded up to
+whole ``clk_csr`` cycles, so at most 32 cycles in all. ``csr_rdata`` keeps the last read value when ``csr_ack`` is
+low, and is 0 from reset until the first read.
 Accesses are served one at a time, in the order of the handshakes, so two accesses to one address never overlap.
 
 Registers
 ---------
 
-Addresses are word addresses. An address not listed reads 0 and ignores writes.
+Addresses are word addresses. An address not listed reads 0 and ignores writes. Bits not named read 0 and ignore
+writes.
 
 .. list-table::
    :header-rows: 1
@@ -177,7 +182,8 @@ Addresses are word addresses. An address not listed reads 0 and ignores writes.
      - 0
      - bit 0 framing error, bit 1 singular step, bit 2 reserved (0) in the base and convergence in the revision with
        the step limit and convergence flag only; sticky, cleared by writing 1; bit 8 (RO) busy: a detection is
-       stored or in the pipeline, or a result is offered
+       stored or in the pipeline, or a result is offered. A partly received detection and dropped beats do not set
+       it.
    * - 0x003
      - ``RESULTS``
      - RO
@@ -220,8 +226,8 @@ Addresses are word addresses. An address not listed reads 0 and ignores writes.
      - word ``addr[7:0]`` of sine and cosine table B
 
 The status bits are set in ``clk_core`` and read through the register port. A write of 1 to a status bit in the same
-core cycle in which the bit is set again leaves it set. ``clear`` and a status write take effect in the core cycle in
-which the request arrives there, before the acknowledge.
+core cycle in which the bit is set again leaves it set. A status write takes effect in the core cycle in which the
+request arrives there, and ``clear`` in the core cycle after it, both before the acknowledge.
 
 In the revision with the step limit and convergence flag only, status bit 2 is set in the core cycle in which a result
 with ``res_data[7]`` = 1 enters the result register, and reset clears it. A read of ``STATUS`` returns the bits as

@@ -62,11 +62,11 @@ Ingest counts beats from 0. The following rules decide which detections are kept
    * - ``snap_last`` on beat 0 to 14
      - the detection is discarded, the framing-error status bit is set, and the next beat is beat 0 of a new detection
    * - beat 15 without ``snap_last``
-     - the detection is discarded, the framing-error status bit is set, and every beat up to and including the next
-       beat with ``snap_last`` is dropped; the beat after it is beat 0. A detection that arrives whole within the
-       dropped beats is lost too, and is not counted as a second discard
+     - the detection is discarded and counted, and the framing-error status bit is set, at beat 15. Every beat up to
+       and including the next beat with ``snap_last`` is dropped; the beat after it is beat 0. A detection that
+       arrives whole within the dropped beats is lost too, and is not counted as a second discard
    * - reset or clear
-     - a partly received detection is discarded, and the next beat is beat 0 of a new detection
+     - a partly received detection is discarded, a drop ends, and the next beat is beat 0 of a new detection
 
 An early ``snap_last`` therefore marks a detection boundary, and the detection that follows it is kept. After a reset
 or clear in the middle of a detection, the rest of that detection arrives as a short detection that ends with an early
@@ -118,8 +118,11 @@ A lookup of the 10-bit phase index p uses the quadrant ``q = p[9:8]`` and the wo
      - S_i
      - -C_i
 
+Negation is in 16 bits, so -(-32768) is -32768.
+
 The block computes with whatever the tables hold; it does not check their contents. Gather uses table A. Refine
-lane 0 uses table B and, where a second lane is built (``ROT_LANES`` = 2), lane 1 uses table A.
+lane 0 uses table B. Where a second lane is built (``ROT_LANES`` = 2), lane 1 uses table A, and lane 0 rotates the even
+elements and lane 1 the odd ones.
 
 Beam spectrum
 -------------
@@ -181,8 +184,8 @@ iteration has the following steps.
       qa = sign(Na) * floor(|Na| * 2^(15 + fg - fh) / det)
       qb = sign(Nb) * floor(|Nb| * 2^(21 + fg - fh) / det)
 
-   and the step is also singular when |qa| or |qb| reaches 2^16 (a determinant too small for the numerator). A
-   negative exponent is a shift right of |N|. A singular step sets ``qa = qb = 0`` and the singular status bit.
+   and the step is also singular when ``|qa|`` or ``|qb|`` reaches 2^16 (a determinant too small for the numerator).
+   A negative exponent is a shift right of ``|N|``. A singular step sets ``qa = qb = 0`` and the singular status bit.
 9. Update: ``dU = (qa * 20861) >>> 14`` and ``dD = (qb * 20861) >>> 18``; ``U = (U + dU) mod 2^22`` and
    ``D = D + dD`` (16-bit two's complement).
 
@@ -197,9 +200,10 @@ Accuracy
 ^^^^^^^^
 
 Measured by the model's unit test ``test_accuracy_statistics`` on 200 noise-free single targets of amplitude 12,000
+(azimuth uniform over 64 bins, Doppler uniform from -128.5 to 127.5 bins with k the nearest bin, random phase)
 whose FFT peak lies within 0.35 bin of the true azimuth, on U and D before the result fields truncate them: azimuth
 error at most 0.00016 bin and residual Doppler error at most 0.022 bin after three iterations. The test holds them
-to 0.0003 bin and 0.035 bin. The result fields add up to 0.001 bin (azimuth) and 0.008 bin (Doppler) of truncation.
+to 0.0003 bin and 0.03 bin. The result fields add up to 0.001 bin (azimuth) and 0.008 bin (Doppler) of truncation.
 
 The residual Doppler is weakly determined by a 32-element array, since a Doppler shift of TX slot m looks almost like
 an azimuth shift. Its error grows quickly with noise (1.7 bins RMS at 47 dB array signal-to-noise ratio in the model),
@@ -279,7 +283,8 @@ Back-pressure
 
 The result register is the only output buffer. While it is full and ``res_ready`` is low, the refiner holds its
 finished result, the beam unit holds its peak, gather stops when both snapshot-buffer entries are in use, and the
-store fills. ``snap_ready`` falls when the store has no free slot. No detection is lost to back-pressure.
+store fills. ``snap_ready`` falls when the store has no free slot. With ``res_ready`` low the block takes 132
+detections, 128 of them in the store. No detection is lost to back-pressure.
 
 Control
 -------
@@ -287,9 +292,10 @@ Control
 * ``enable`` (control register) gates ingest: while it is 0 ``snap_ready`` is low. Detections already stored are
   processed. A detection in progress resumes when ``enable`` returns to 1.
 * ``clear`` (control register) empties the store, the descriptor queue and ring, the snapshot buffer, beam and refine
-  within one cycle. A result already in the result register stays there until it is taken, so after the clear is
-  acknowledged at most that one result can still arrive. Status, counters and tables are kept. A detection whose
-  snapshot-buffer entry is released in the cycle of the clear is not counted in the loop figure.
+  within one cycle. A result already in the result register stays there until it is taken, as does one that enters
+  it in the cycle in which the clear acts, so after the clear is acknowledged at most one result can still arrive.
+  Status, counters and tables are kept. A detection whose snapshot-buffer entry is released in the cycle of the
+  clear is not counted in the loop figure.
 * A register-port access to a table waits for a cycle in which the table's port is free. Lookups of the pipeline have
   priority. Writing a table while detections are processed changes their results from the next lookup on.
 
@@ -308,7 +314,9 @@ periods).
 * During reset ``snap_ready``, ``res_valid`` and ``csr_ack`` are low, so no port accepts or offers a transfer.
 * Reset clears every register of the pipeline, the status, counters, control (``enable`` = 0) and the result
   register. SRAM contents, including the sine and cosine tables, are kept.
-* A register request that is high when the register domain leaves reset is served as a new request.
+* A reset ends any register access under way. ``csr_req`` must be low when ``rst_n`` rises, and the host issues an
+  access that was not acknowledged again. A request raised after ``rst_n`` rises is served once the register domain
+  has left reset.
 * A reset that asserts while a register-port write to a table is under way can change the table's inputs inside
   its setup window, so the tables must be loaded again after such a reset.
 * In test mode (``test_mode`` = 1) the synchronizers and the release registers are bypassed, so that scan controls
@@ -319,7 +327,7 @@ Scan and clock gating
 
 Every flip-flop is a scan flip-flop on one of 8 chains (``scan_in``/``scan_out``). ``scan_en`` = 1 selects shift.
 ``test_mode`` = 1 bypasses the reset synchronizers and release registers and clocks the register domain from
-``clk_core``. Clock gates have
+``clk_core``. With ``test_mode`` = 1 and ``scan_en`` = 0 the block otherwise works as in operation. Clock gates have
 a test enable driven by ``scan_en``, so that every flip-flop shifts. Outside test mode ``scan_en`` and ``test_mode``
 must be 0. ``scan_out`` is 0 in the RTL, before chain insertion.
 
@@ -373,9 +381,10 @@ On the 200 targets of the accuracy test (model unit test ``test_accuracy_statist
 error is at most 0.00017 bin, as in the base, and the residual Doppler error at most 0.23 bin (0.022 bin in the base).
 The first Newton steps of the residual Doppler are often several bins (3.7 bins for a target 0.4 bin from the peak),
 and the clamp lets D move a quarter bin an iteration, so three iterations no longer reach the base's Doppler accuracy.
-The test holds the errors to 0.0003 bin and 0.3 bin. On 100 pairs of targets 0.3 to 1.2 bin apart whose first step is
-singular (``test_gradient_steps_move_towards_the_targets``), the mean azimuth error to the nearer target falls from
-0.449 bin to 0.422 bin.
+The test holds the errors to 0.0003 bin and 0.3 bin. The test ``test_gradient_steps_move_towards_the_targets`` uses
+100 pairs of targets 0.3 to 1.2 bin apart whose first step is singular, the first of amplitude 8,000 at 1 to 62 bins,
+the second 0.3 to 1 times as strong with a random phase, both at Doppler 0. On them the mean azimuth error to the
+nearer target falls from 0.449 bin to 0.422 bin.
 
 Convergence flag
 ^^^^^^^^^^^^^^^^
