@@ -59,10 +59,14 @@ module sd_gather
   logic signed [16:0]      c_q;
   logic signed [15:0]      s_q;
   logic                    x_valid_q;
-  logic signed [32:0]      ic_q;
-  logic signed [31:0]      qs_q;
-  logic signed [32:0]      qc_q;
-  logic signed [31:0]      is_q;
+  logic signed [24:0]      ic_high_q;
+  logic signed [24:0]      ic_low_q;
+  logic signed [23:0]      qs_high_q;
+  logic signed [24:0]      qs_low_q;
+  logic signed [24:0]      qc_high_q;
+  logic signed [24:0]      qc_low_q;
+  logic signed [23:0]      is_high_q;
+  logic signed [24:0]      is_low_q;
   logic                    product_valid_q;
   sample_t                 y_q;
   logic                    write_q;
@@ -78,6 +82,10 @@ module sd_gather
   logic [PHASE_BITS-1:0]   next_phase;
   logic signed [33:0]      sum_i;
   logic signed [33:0]      sum_q;
+  logic signed [8:0]       c_high;
+  logic signed [8:0]       c_low;
+  logic signed [7:0]       s_high;
+  logic signed [8:0]       s_low;
   logic                    tag_clk;
   logic                    x_clk;
   logic                    coefficient_clk;
@@ -286,7 +294,14 @@ module sd_gather
     end
   end
 
-  // derotation: products, then sums
+  // derotation: partial products, then sums
+  // Each product is registered as two halves split at coefficient bit 8, high part signed and low part unsigned,
+  // and the sums add the four halves. A whole 16 x 17 product in one cycle did not meet 7.30 ns after routing.
+  assign c_high = c_q[16:8];
+  assign c_low = {1'b0, c_q[7:0]};
+  assign s_high = s_q[15:8];
+  assign s_low = {1'b0, s_q[7:0]};
+
   sd_clock_gate u_product_gate (
     .clk(clk),
     .enable(x_valid_q),
@@ -296,20 +311,28 @@ module sd_gather
 
   always_ff @(posedge product_clk or negedge rst_n) begin
     if (!rst_n) begin
-      ic_q <= '0;
-      qs_q <= '0;
-      qc_q <= '0;
-      is_q <= '0;
+      ic_high_q <= '0;
+      ic_low_q <= '0;
+      qs_high_q <= '0;
+      qs_low_q <= '0;
+      qc_high_q <= '0;
+      qc_low_q <= '0;
+      is_high_q <= '0;
+      is_low_q <= '0;
     end else begin
-      ic_q <= x_q.i * c_q;
-      qs_q <= x_q.q * s_q;
-      qc_q <= x_q.q * c_q;
-      is_q <= x_q.i * s_q;
+      ic_high_q <= x_q.i * c_high;
+      ic_low_q <= x_q.i * c_low;
+      qs_high_q <= x_q.q * s_high;
+      qs_low_q <= x_q.q * s_low;
+      qc_high_q <= x_q.q * c_high;
+      qc_low_q <= x_q.q * c_low;
+      is_high_q <= x_q.i * s_high;
+      is_low_q <= x_q.i * s_low;
     end
   end
 
-  assign sum_i = 34'(ic_q) + 34'(qs_q);
-  assign sum_q = 34'(qc_q) - 34'(is_q);
+  assign sum_i = (34'(ic_high_q) <<< 8) + 34'(ic_low_q) + (34'(qs_high_q) <<< 8) + 34'(qs_low_q);
+  assign sum_q = (34'(qc_high_q) <<< 8) + 34'(qc_low_q) - (34'(is_high_q) <<< 8) - 34'(is_low_q);
 
   sd_clock_gate u_y_gate (
     .clk(clk),
