@@ -362,6 +362,16 @@ give the figures.
      - Comparisons against a final netlist give each query 600 s.
      - ECO 1's check on P28: all 911 compared points proved; E3: 915 and 1,024 points proved, and ECO 2's patch
        touches no butterfly bit (record R19).
+   * - C-31
+     - Gather's derotator forms each 16 x 17 product in one cycle, so its closure rests on placement. A netlist
+       that differs from P33's by one gate placed it worse: -1.13 ns after global route's repair, with 76 failing
+       endpoints (P34, the layout of the ingest mend), where P33 read -0.74 ns and closed only after a route ECO
+       move.
+     - high
+     - Each product is registered as two halves split at coefficient bit 8, and the sums add the four halves, so
+       every output stays as it was cycle for cycle.
+     - Trial at the same flow: -0.24 ns at placement, -0.118 ns with 10 endpoints after global route's first repair
+       pass, worst path in the FFT butterfly (Runs, record R24). P35 carries it to sign-off.
    * - R3-1
      - The 10 release registers have equal inputs; a flat synthesis merges them into one that drives every reset pin.
      - high

@@ -28,8 +28,11 @@ with two mends:
   clock, for setup and hold, to every scan select pin and clock gate test enable. The delivered shift SDC is written
   from it.
 
-Both change the layout, so the base is rebuilt from RTL and both ECOs are derived on it again. The release run P34
-(`make signoff` of the head in a clean clone with an empty build folder) is in progress (Runs, record R24). Until it
+Both change the layout, so the base is rebuilt from RTL and both ECOs are derived on it again. The first such run
+(P34) placed gather's derotator 0.4 ns worse than P33 and was stopped after detailed routing at -1.13 ns. The
+derotator now registers each product as two halves, which leaves every output as it was cycle for cycle and took
+global route to -0.12 ns with 10 failing endpoints before its last repair pass (review row C-31). The release run
+P35 (`make signoff` at `40cd5e4`, in a build folder that started empty) is in progress (Runs, record R24). Until it
 ends, neither revision of the head is signed off and the layout figures below remain release 1.0's.
 
 Release 1.0.1 (`e7f02a8`) is not declared. Its release run P33 signed off the base, but its ECO part did not run to
@@ -131,7 +134,7 @@ The locked size limit (1.5 times 62,000 cells) is met; the plan's figure is not.
 
 RTL is frozen at commit `39af4ea`. From there on an RTL change needs a reason from a report, a review or a failing
 test, named in its commit. Release 1.0 adds the core domain's release registers (`3059edd`), and the head adds the
-ingest mend (`3cf6cf6`). The outline that 45% utilization gave at freeze is fixed in `Makefile.flow`
+ingest mend (`3cf6cf6`) and the derotator's product halves (`40cd5e4`). The outline that 45% utilization gave at freeze is fixed in `Makefile.flow`
 (`OUTLINE_FIXED_SIDE`):
 
 | item | value |
@@ -216,7 +219,7 @@ Closed:
 
 Open:
 
-* Release 1.0.2: the release run P34 of the head, with both revisions' sign-off, own checks and `make handoff`
+* Release 1.0.2: the release run P35 of the head, with both revisions' sign-off, own checks and `make handoff`
   from its databases (Runs, record R24). Until it ends, `scan_en`'s timing in shift mode and the layout of the
   ingest mend are not measured.
 * Release 1.0.1: not declared (above). E4 built both ECOs on P32's base, identical to P33's, with the revision's
