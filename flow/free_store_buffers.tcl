@@ -13,6 +13,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 # tree stage left chains of 22 to 54 of them (5.4 ns on u_divider_a/remainder_q[3]), and repair at global route
 # then stopped at -1.455 ns, since buffer removal is skipped. After each repair, every run of three or more
 # single-load rebuffer cells is removed, and setup is repaired again without new buffers.
+# A chain whose stages lie 50 um or more apart on average is a row of repeaters on a long wire, and stays: removing
+# one left u_newton/u_accumulate/_3663_ (sg13g2_o21ai_1, no stronger size) on 130 fF at 1.99 ns of slew, and global
+# route ended at -1.44 ns (trial of the derotator's product halves, run P35).
+set chain_spacing_um 50.0
 # the rebuffer cell that is the only load of a rebuffer cell's output, if any
 proc next_rebuffer {inst} {
   set loads {}
@@ -29,6 +33,41 @@ proc next_rebuffer {inst} {
     return ""
   }
   return [$load getInst]
+}
+
+# mean Manhattan distance in um between a chain's stages, from the driver of its first cell to the farthest load of
+# its last
+proc chain_spacing {chain} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set points {}
+  foreach iterm [[[[lindex $chain 0] findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend points [$iterm getAvgXY]
+    }
+  }
+  foreach inst $chain {
+    set box [$inst getBBox]
+    lappend points [list 1 [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set reach 0
+  set last [lindex $points end]
+  foreach iterm [[[[lindex $chain end] findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        set reach [expr {max($reach, abs($x - [lindex $last 1]) + abs($y - [lindex $last 2]))}]
+      }
+    }
+  }
+  set total $reach
+  set stages 1
+  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+    if {[lindex $from 0] && [lindex $to 0]} {
+      set total [expr {$total + abs([lindex $to 1] - [lindex $from 1]) + abs([lindex $to 2] - [lindex $from 2])}]
+      incr stages
+    }
+  }
+  return [expr {double($total) / $dbu / $stages}]
 }
 
 proc rebuffer_chains {} {
@@ -52,7 +91,7 @@ proc rebuffer_chains {} {
     while {[set current [next_rebuffer $current]] ne ""} {
       lappend chain $current
     }
-    if {[llength $chain] >= 3} {
+    if {[llength $chain] >= 3 && [chain_spacing $chain] < $::chain_spacing_um} {
       lappend chained {*}[lmap member $chain {$member getName}]
     }
   }
