@@ -372,6 +372,14 @@ give the figures.
        every output stays as it was cycle for cycle.
      - Trial at the same flow: -0.24 ns at placement, -0.118 ns with 10 endpoints after global route's first repair
        pass, worst path in the FFT butterfly (Runs, record R24). P35 carries it to sign-off.
+   * - C-32
+     - The repair wrapper removes every run of three or more single-load rebuffer cells and repairs again without
+       new buffers. A run that is a row of repeaters on a long wire leaves a weak driver on the whole wire (trial of
+       C-31: ``u_newton/u_accumulate/_3663_``, ``sg13g2_o21ai_1``, on 130 fF, -1.44 ns at global route).
+     - high
+     - A run is removed only where its stages lie less than 50 um apart on average, as the divider's delay chains
+       of P23 do.
+     - P35 from its clock tree stage on (Runs, record R24).
    * - R3-1
      - The 10 release registers have equal inputs; a flat synthesis merges them into one that drives every reset pin.
      - high

@@ -31,8 +31,10 @@ with two mends:
 Both change the layout, so the base is rebuilt from RTL and both ECOs are derived on it again. The first such run
 (P34) placed gather's derotator 0.4 ns worse than P33 and was stopped after detailed routing at -1.13 ns. The
 derotator now registers each product as two halves, which leaves every output as it was cycle for cycle and took
-global route to -0.12 ns with 10 failing endpoints before its last repair pass (review row C-31). The release run
-P35 (`make signoff` at `40cd5e4`, in a build folder that started empty) is in progress (Runs, record R24). Until it
+global route to -0.12 ns with 10 failing endpoints before its last repair pass (review row C-31). A repair rule that
+removed chained repeaters then cost that route 1.3 ns, and now keeps chains spread along a wire (review row C-32).
+The release run P35 (`make signoff` at `8c1edc0`, in a build folder that started empty) is in progress (Runs,
+record R24). Until it
 ends, neither revision of the head is signed off and the layout figures below remain release 1.0's.
 
 Release 1.0.1 (`e7f02a8`) is not declared. Its release run P33 signed off the base, but its ECO part did not run to
