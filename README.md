@@ -34,8 +34,8 @@ derotator now registers each product as two halves, which leaves every output as
 global route to -0.12 ns with 10 failing endpoints before its last repair pass (review row C-31). A repair rule that
 removed chained repeaters then cost that route 1.3 ns, and now keeps chains spread along a wire (review row C-32).
 The release run P35 (`make signoff` at `8c1edc0`, in a build folder that started empty) is in progress (Runs,
-record R24). Until it
-ends, neither revision of the head is signed off and the layout figures below remain release 1.0's.
+record R24). Until it ends, neither revision of the head is signed off and the layout figures below remain
+release 1.0's.
 
 Release 1.0.1 (`e7f02a8`) is not declared. Its release run P33 signed off the base, but its ECO part did not run to
 its end before its build folder was lost, and the two mends above supersede it. It is built by `git checkout
