@@ -16,7 +16,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 # A chain whose stages lie 50 um or more apart on average is a row of repeaters on a long wire, and stays: removing
 # one left u_newton/u_accumulate/_3663_ (sg13g2_o21ai_1, no stronger size) on 130 fF at 1.99 ns of slew, and global
 # route ended at -1.44 ns (trial of the derotator's product halves, run P35).
-set chain_spacing_um 50.0
 # the rebuffer cell that is the only load of a rebuffer cell's output, if any
 proc next_rebuffer {inst} {
   set loads {}
@@ -71,6 +70,7 @@ proc chain_spacing {chain} {
 }
 
 proc rebuffer_chains {} {
+  set spacing_limit_um 50.0
   set chained {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match *rebuffer* [$inst getName]]} {
@@ -91,7 +91,7 @@ proc rebuffer_chains {} {
     while {[set current [next_rebuffer $current]] ne ""} {
       lappend chain $current
     }
-    if {[llength $chain] >= 3 && [chain_spacing $chain] < $::chain_spacing_um} {
+    if {[llength $chain] >= 3 && [chain_spacing $chain] < $spacing_limit_um} {
       lappend chained {*}[lmap member $chain {$member getName}]
     }
   }
