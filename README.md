@@ -33,7 +33,7 @@ Both change the layout, so the base is rebuilt from RTL and both ECOs are derive
 derotator now registers each product as two halves, which leaves every output as it was cycle for cycle and took
 global route to -0.12 ns with 10 failing endpoints before its last repair pass (review row C-31). A repair rule that
 removed chained repeaters then cost that route 1.3 ns, and now keeps chains spread along a wire (review row C-32).
-The release run P35 (`make signoff` at `8c1edc0`, in a build folder that started empty) is in progress (Runs,
+The release run P35 (`make signoff` at `66f9a22`, in a build folder that started empty) is in progress (Runs,
 record R24). Until it ends, neither revision of the head is signed off and the layout figures below remain
 release 1.0's.
 
@@ -222,8 +222,11 @@ Closed:
 Open:
 
 * Release 1.0.2: the release run P35 of the head, with both revisions' sign-off, own checks and `make handoff`
-  from its databases (Runs, record R24). Until it ends, `scan_en`'s timing in shift mode and the layout of the
-  ingest mend are not measured.
+  from its databases (Runs, record R24). It has built the base to the clock tree with the current flow and
+  continues from its kept build folder. Until it ends, `scan_en`'s timing in shift mode, the layout of the ingest
+  mend and the derotator's product halves after detailed routing are not measured. The revision's `record` check
+  will compare the new layout's figures with those of release 1.0 in `runs/signoff.csv`, so both sign-off runs may
+  need `--record` once before the release run passes.
 * Release 1.0.1: not declared (above). E4 built both ECOs on P32's base, identical to P33's, with the revision's
   sign-off and own checks passing, but not within one run of one commit.
 * Power recovery at full load (release 1.1), deferred: the plan's section "Power at full load" splits P32's 67.04 mW
