@@ -224,7 +224,7 @@ Open:
 * Release 1.0.2: the release run P35 of the head, with both revisions' sign-off, own checks and `make handoff`
   from its databases (Runs, record R24). It has built the base to the clock tree with the current flow and
   continues from its kept build folder. Until it ends, `scan_en`'s timing in shift mode, the layout of the ingest
-  mend and the derotator's product halves after detailed routing are not measured. The revision's `record` check
+  mend and the derotator's product halves after detailed routing are not measured. Each sign-off's `record` check
   will compare the new layout's figures with those of release 1.0 in `runs/signoff.csv`, so both sign-off runs may
   need `--record` once before the release run passes.
 * Release 1.0.1: not declared (above). E4 built both ECOs on P32's base, identical to P33's, with the revision's
