@@ -374,12 +374,15 @@ give the figures.
        pass, worst path in the FFT butterfly (Runs, record R24). P35 carries it to sign-off.
    * - C-32
      - The repair wrapper removes every run of three or more single-load rebuffer cells and repairs again without
-       new buffers. A run that is a row of repeaters on a long wire leaves a weak driver on the whole wire (trial of
-       C-31: ``u_newton/u_accumulate/_3663_``, ``sg13g2_o21ai_1``, on 130 fF, -1.44 ns at global route).
-     - high
+       new buffers. A run that is a row of repeaters on a long wire would leave a weak driver on the whole wire.
+       The trial of C-31 was read as such a case (``u_newton/u_accumulate/_3663_``, ``sg13g2_o21ai_1``, 130 fF,
+       -1.44 ns at global route), but its loads lie within 30 um: global route counts every segment of the removed
+       cells' nets on the merged net, and extraction after detailed routing reads 3.9 fF.
+     - low
      - A run is removed only where its stages lie less than 50 um apart on average, as the divider's delay chains
-       of P23 do.
-     - P35 from its clock tree stage on (Runs, record R24).
+       of P23 do. In P35 this keeps no run. Global route's slack after a removal is read as an estimate only.
+     - P35: the same 46 cells removed, -1.444 ns at global route, -0.71 ns after extraction and +0.040 ns after the
+       route repair (Runs, record R24).
    * - R3-1
      - The 10 release registers have equal inputs; a flat synthesis merges them into one that drives every reset pin.
      - high
