@@ -265,17 +265,23 @@ foreach entry $repeated {
 # A driver takes the next stronger cell of its family. One without (run P27: u_fft/_882_, sg13g2_nand4_1 on 147 fF of
 # u_fft/twiddle_index[4], slew 2.62 ns against 2.51 ns) gets an sg13g2_buf_8 beside it that takes over its loads.
 # Report lines name the violating pins, loads as well as drivers, and any other line stops the stage.
-sta::redirect_string_begin
-report_check_types -max_slew -max_capacitance -violators
-set electrical_report [sta::redirect_string_end]
-set drivers {}
-foreach line [split $electrical_report "\n"] {
-  if {[regexp {^\s*$|^max slew$|^max capacitance$|^Pin\s+Limit\s+(Slew|Cap)\s+Slack\s*$|^-+$} $line]} {
-    continue
+proc report_pins {report} {
+  set pins {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^\s*$|^max slew$|^max capacitance$|^Pin\s+Limit\s+(Slew|Cap)\s+Slack\s*$|^-+$} $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)/([^/\s]+)\s+[-0-9.]+\s+[-0-9.]+\s+-?[0-9.]+ \((VIOLATED|MET)\)$} $line -> inst_name pin_name]} {
+      utl::error FLW 987 "unparsed line in the slew and capacitance report: $line"
+    }
+    lappend pins [list $inst_name $pin_name]
   }
-  if {![regexp {^(\S+)/([^/\s]+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> inst_name pin_name]} {
-    utl::error FLW 987 "unparsed line in the slew and capacitance report: $line"
-  }
+  return $pins
+}
+
+# the cell that drives a reported pin's net
+proc pin_driver {inst_name pin_name} {
+  set block [ord::get_db_block]
   # hierarchical names: the report may escape their brackets where the database does not, or the other way round
   set inst [$block findInst $inst_name]
   if {$inst eq "NULL"} {
@@ -296,25 +302,26 @@ foreach line [split $electrical_report "\n"] {
   if {$driver eq ""} {
     utl::error FLW 985 "[$net getName] of the slew and capacitance report has no cell driver"
   }
-  if {$driver ni $drivers} {
-    lappend drivers $driver
-  }
+  return $driver
 }
-foreach driver $drivers {
+
+# a stronger cell for a driver, or a buffer for its loads; returns the changed cell's name, or nothing for a frozen
+# cell
+proc strengthen {driver} {
+  global allowed
   set name [$driver getName]
   set master [[$driver getMaster] getName]
   if {[dict size $allowed] && ![dict exists $allowed $name]} {
     utl::warn FLW 984 "route_eco: $name is over its slew or capacitance limit, not a cell of $::env(ROUTE_ECO_CELLS)"
-    continue
+    return ""
   }
   set stronger [lindex [stronger_cells $master] 0]
   if {$stronger ne ""} {
     if {[replace_cell $name $stronger] != 1} {
       utl::error FLW 994 "$name could not take $stronger"
     }
-    lappend changed $name
     utl::info FLW 983 "route_eco: $name from $master to $stronger for its extracted load"
-    continue
+    return $name
   }
   set output ""
   foreach iterm [$driver getITerms] {
@@ -324,10 +331,84 @@ foreach driver $drivers {
   }
   set loads [lsearch -all -inline -not [[$output getNet] getITerms] $output]
   set buffer [buffer_loads $driver $output $loads electrical]
-  lappend changed [$buffer getName]
   utl::info FLW 982 "route_eco: [$buffer getName] (sg13g2_buf_8) drives the [llength $loads] loads of $name ($master)"
+  return [$buffer getName]
+}
+
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set electrical_report [sta::redirect_string_end]
+set drivers {}
+foreach pin [report_pins $electrical_report] {
+  set driver [pin_driver {*}$pin]
+  if {$driver ni $drivers} {
+    lappend drivers $driver
+  }
+}
+foreach driver $drivers {
+  set name [strengthen $driver]
+  if {$name ne ""} {
+    lappend changed $name
+  }
 }
 utl::info FLW 981 "route_eco: [llength $drivers] drivers over their slew or capacitance limit"
+
+# drivers near their slew or capacitance limit
+# The violator report leaves out a pin that misses its limit by a hair: on run P35's route ECO it listed nothing,
+# while u_store/gen_pair[0].u_pair/capture_q (sg13g2_sdfrbpq_1) drove 300.19 fF against 300 fF on the same
+# parasitics, and sign-off failed it at 300.2 fF. The worst pin of each kind is taken from the full report until
+# every pin keeps 1% of its limit.
+set near_limit {}
+foreach kind {max_capacitance max_slew} {
+  while {[sta::${kind}_check_slack_limit] < 0.01} {
+    sta::redirect_string_begin
+    report_check_types -$kind
+    set worst [report_pins [sta::redirect_string_end]]
+    if {[llength $worst] != 1} {
+      utl::error FLW 979 "the $kind report names [llength $worst] pins, not the worst one"
+    }
+    set driver [pin_driver {*}[lindex $worst 0]]
+    if {$driver in $near_limit} {
+      utl::warn FLW 978 "route_eco: [$driver getName] stays within 1% of its $kind limit"
+      break
+    }
+    lappend near_limit $driver
+    set name [strengthen $driver]
+    if {$name eq ""} {
+      break
+    }
+    lappend changed $name
+  }
+}
+utl::info FLW 977 "route_eco: [llength $near_limit] drivers within 1% of their slew or capacitance limit"
+
+# clock gates on long wires
+# A clock gate (sg13g2_slgcp_1, the kit's only size) drives the first buffer of its branch. On run P35 the global
+# router took u_ingest/data_clk 460 um west to the die edge and back (107 fF): the gate's output slew was 0.78 ns
+# at slow, and the store write registers behind it were clocked 0.72 ns after the mean, over sign-off's port skew
+# window of 0.5 ns. The next gate read 0.30 ns. A gate whose output slew exceeds 0.4 ns gets an sg13g2_buf_8
+# beside it that takes over the wire.
+set gate_slew_limit 0.4
+set gate_buffers {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match sg13g2_*lgcp_* $master] || ([dict size $allowed] && ![dict exists $allowed [$inst getName]])} {
+    continue
+  }
+  set output [$inst findITerm GCLK]
+  set slew [get_property [sta::find_pin [$inst getName]/GCLK] slew_max]
+  if {$slew <= $gate_slew_limit} {
+    continue
+  }
+  set loads [lsearch -all -inline -not [[$output getNet] getITerms] $output]
+  set buffer [buffer_loads $inst $output $loads clock_gate]
+  [[$buffer findITerm X] getNet] setSigType CLOCK
+  lappend gate_buffers $buffer
+  lappend changed [$buffer getName]
+  utl::info FLW 976 [format "route_eco: %s (sg13g2_buf_8) drives the branch of %s, whose output slew was %.2f ns" \
+    [$buffer getName] [$inst getName] $slew]
+}
+utl::info FLW 975 "route_eco: [llength $gate_buffers] clock gates buffered"
 foreach name $changed {
   dict unset before $name
 }
