@@ -383,6 +383,33 @@ give the figures.
        of P23 do. In P35 this keeps no run. Global route's slack after a removal is read as an estimate only.
      - P35: the same 46 cells removed, -1.444 ns at global route, -0.71 ns after extraction and +0.040 ns after the
        route repair (Runs, record R24).
+   * - C-33
+     - The route ECO sized only the drivers that ``report_check_types -violators`` named. On P35 it named none,
+       while the same parasitics gave ``u_store/gen_pair[0].u_pair/capture_q`` (``sg13g2_sdfrbpq_1``) 300.19 fF
+       against 300 fF, and sign-off failed ``electrical`` at 300.2 fF.
+     - medium
+     - After the violators, the worst pin of each kind is taken from the full report, and its driver is sized up
+       or buffered until every pin keeps 1% of its slew and capacitance limits (``828a5d4``).
+     - On P35's final database the rule sized that driver up to ``sg13g2_sdfrbpq_2`` and left 1.9% on the next
+       pin. P35 with the rule (Runs, record R24).
+   * - C-34
+     - The global router took ``u_ingest/data_clk``, the gated clock of the store write registers, from the gate
+       460 um west to the die edge and back (107 fF). The gate has no stronger size, and its output slew was
+       0.78 ns at slow, so the store write registers behind it were clocked up to 0.72 ns after the mean clock
+       arrival, and 53 of the 209 port registers lay outside sign-off's port skew window of 0.5 ns.
+     - high
+     - The route ECO puts an ``sg13g2_buf_8`` beside any clock gate whose output slew exceeds 0.4 ns (one gate on
+       P35; the next read 0.30 ns). The cause lies in global routing of a non-default-rule clock net through a
+       crowded corner, and a rerun of the tree stage with the gate placed at its branch is left for the next
+       layout.
+     - P35 with the rule (Runs, record R24).
+   * - C-35
+     - The project's clock tree check estimated the routed database's wires from placement, so it kept the port
+       registers within 0.13 ns of the mean on P35 while sign-off read 0.72 ns.
+     - medium
+     - On a routed database the check reads the flow's extracted ``6_final.spef`` and stops when none is given.
+     - On P35's database before the route ECO rules the check fails: a port register 0.660 ns from the mean and
+       register skew 0.873 ns at slow (Runs, record R24).
    * - R3-1
      - The 10 release registers have equal inputs; a flat synthesis merges them into one that drives every reset pin.
      - high
