@@ -30,12 +30,16 @@ with two mends:
 
 Both change the layout, so the base is rebuilt from RTL and both ECOs are derived on it again. The first such run
 (P34) placed gather's derotator 0.4 ns worse than P33 and was stopped after detailed routing at -1.13 ns. The
-derotator now registers each product as two halves, which leaves every output as it was cycle for cycle and took
-global route to -0.12 ns with 10 failing endpoints before its last repair pass (review row C-31). A repair rule that
-removed chained repeaters then cost that route 1.3 ns, and now keeps chains spread along a wire (review row C-32).
-The release run P35 (`make signoff` at `66f9a22`, in a build folder that started empty) is in progress (Runs,
-record R24). Until it ends, neither revision of the head is signed off and the layout figures below remain
-release 1.0's.
+derotator now registers each product as two halves, which leaves every output as it was cycle for cycle (review row
+C-31). The release run P35 (`make signoff`, in a build folder that started empty, Runs, record R24) has routed the
+base. Its first sign-off passed setup (+0.059 ns at slow), hold (+0.018 ns at fast) and every other timing item,
+`scan_en` in shift mode included, and failed on two findings that the route ECO now handles (`828a5d4`, review rows
+C-33 and C-34): a capture register at 300.2 fF against 300 fF, and a gated clock branch that the global router had
+detoured, which put 53 port registers outside sign-off's port skew window. The project's clock check, which had
+estimated the routed wires from placement, now reads the extracted parasitics (C-35). P35 was continued from the
+route ECO at `828a5d4`. The register skew of the plan is missed by 0.052 ns on placement estimates (0.402 ns against
+0.35 ns, listed in `signoff/pending`). Until P35's sign-off runs and its ECO part end, neither revision of the head is
+signed off and the layout figures below remain release 1.0's.
 
 Release 1.0.1 (`e7f02a8`) is not declared. Its release run P33 signed off the base, but its ECO part did not run to
 its end before its build folder was lost, and the two mends above supersede it. It is built by `git checkout
@@ -222,11 +226,18 @@ Closed:
 Open:
 
 * Release 1.0.2: the release run P35 of the head, with both revisions' sign-off, own checks and `make handoff`
-  from its databases (Runs, record R24). It has built the base to the clock tree with the current flow and
-  continues from its kept build folder. Until it ends, `scan_en`'s timing in shift mode, the layout of the ingest
-  mend and the derotator's product halves after detailed routing are not measured. Each sign-off's `record` check
-  will compare the new layout's figures with those of release 1.0 in `runs/signoff.csv`, so both sign-off runs may
-  need `--record` once before the release run passes.
+  from its databases (Runs, record R24). Its base is routed and was continued from the route ECO at `828a5d4`;
+  the base's sign-off on that database, the ECO part and the hand-off views had not ended when this README was
+  written. Each sign-off's `record` check compares with release 1.0's figures in `runs/signoff.csv`, which the
+  new layout moves (timed endpoints, wire length, cell count), so each sign-off needs one `--record` run and a
+  `make signoff` that keeps the stages before it can pass.
+* The clock check's register skew on placement estimates, 0.402 ns at slow against the plan's 0.35 ns (listed in
+  `signoff/pending`, review row C-34). The lasting cure for the ingest gate's detoured branch is in the clock tree
+  stage and needs a new layout from the tree on.
+* The comment above the rebuffer-chain rule in `flow/free_store_buffers.tcl` still gives the trial's reading of
+  the -1.44 ns at global route as a row of repeaters on a long wire, which P35 showed to be an estimate of merged
+  nets (review row C-32). The script is an input of P35's clock tree stage, so the comment is corrected with the
+  next layout.
 * Release 1.0.1: not declared (above). E4 built both ECOs on P32's base, identical to P33's, with the revision's
   sign-off and own checks passing, but not within one run of one commit.
 * Power recovery at full load (release 1.1), deferred: the plan's section "Power at full load" splits P32's 67.04 mW
