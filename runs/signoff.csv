@@ -8,19 +8,19 @@ senna_doa,bench_load_start_ns,88768
 senna_doa,bench_newton_iter_cycles,65
 senna_doa,bench_snapbuf_loop_cycles,430
 senna_doa,bench_table_wait_max,26
-senna_doa,cell_area_um2,1.2719e+06
+senna_doa,cell_area_um2,1.2771e+06
 senna_doa,core_area_um2,5.60752e+06
 senna_doa,die_area_um2,5.7121e+06
-senna_doa,excepted_endpoints,14764
-senna_doa,exceptions,12
-senna_doa,hold_slack_ns,0.030989
+senna_doa,excepted_endpoints,14934
+senna_doa,exceptions,11
+senna_doa,hold_slack_ns,0.018324
 senna_doa,max_delays_ns,47.3
 senna_doa,period_ns,7.3
-senna_doa,power_mw,67.0388
-senna_doa,setup_slack_ns,0.060523
-senna_doa,synth_cells,70698
-senna_doa,timed_endpoints,45305
-senna_doa,wire_length_um,4.59983e+06
+senna_doa,power_mw,68.3179
+senna_doa,setup_slack_ns,0.058662
+senna_doa,synth_cells,71897
+senna_doa,timed_endpoints,53106
+senna_doa,wire_length_um,4.79466e+06
 senna_doa_eco,bench_burst_accept_cycles,2068
 senna_doa_eco,bench_cycles,50219
 senna_doa_eco,bench_cycles_per_detection,222

@@ -8,9 +8,10 @@ iterations.
 
 ![routed design](doc/images/routed.png)
 
-The picture shows run P28 after detailed routing, the route repair and the route ECO stage (the flow's final
-routing view, halved): store column in the north-west with its four channels, FFT banks under the closed
-north-east notch with table A under FFT bank 1, table B in the south-east corner.
+The picture shows the base of run P35 (the head's RTL, flow of `828a5d4`) after detailed routing, the route repair
+and the route ECO stage (the flow's final routing view, halved): store column in the north-west with its four
+channels, FFT banks under the closed north-east notch with table A under FFT bank 1, table B in the south-east
+corner.
 
 **State: release 1.0, at commit `6b7f164`.** Both revisions pass sign-off at the same locked limits from one
 `make signoff` of that commit (run P31), with the project's own checks passing on each. The layout figures in this
@@ -37,9 +38,12 @@ base. Its first sign-off passed setup (+0.059 ns at slow), hold (+0.018 ns at fa
 C-33 and C-34): a capture register at 300.2 fF against 300 fF, and a gated clock branch that the global router had
 detoured, which put 53 port registers outside sign-off's port skew window. The project's clock check, which had
 estimated the routed wires from placement, now reads the extracted parasitics (C-35). P35 was continued from the
-route ECO at `828a5d4`. The register skew of the plan is missed by 0.052 ns on placement estimates (0.402 ns against
-0.35 ns, listed in `signoff/pending`). Until P35's sign-off runs and its ECO part end, neither revision of the head is
-signed off and the layout figures below remain release 1.0's.
+route ECO at `828a5d4`, and the base's sign-off on that database passed: SIGNOFF PASS with 29 checks, `record`
+writing the new figures (setup +0.059 ns at slow, hold +0.018 ns at fast, port skew 0.216 ns, 68.32 mW, static drop
+0.131%; `runs/reports/signoff_p35.txt`). The register skew of the plan is missed by 0.052 ns on placement estimates (0.402 ns against
+0.35 ns, listed in `signoff/pending`). That pass was a run of its own with `--record`, not yet the sign-off of one `make signoff` with `record` compared,
+and the ECO part of P35 had not ended. Until both have run, neither revision of the head is declared signed off, and
+the layout figures below remain release 1.0's.
 
 Release 1.0.1 (`e7f02a8`) is not declared. Its release run P33 signed off the base, but its ECO part did not run to
 its end before its build folder was lost, and the two mends above supersede it. It is built by `git checkout
@@ -227,10 +231,9 @@ Open:
 
 * Release 1.0.2: the release run P35 of the head, with both revisions' sign-off, own checks and `make handoff`
   from its databases (Runs, record R24). Its base is routed and was continued from the route ECO at `828a5d4`;
-  the base's sign-off on that database, the ECO part and the hand-off views had not ended when this README was
-  written. Each sign-off's `record` check compares with release 1.0's figures in `runs/signoff.csv`, which the
-  new layout moves (timed endpoints, wire length, cell count), so each sign-off needs one `--record` run and a
-  `make signoff` that keeps the stages before it can pass.
+  the base's sign-off with `--record` passed there (above), and `runs/signoff.csv` holds its figures. To do: the ECO
+  part on that base, the revision's `--record` run, then `make signoff` again with the stages kept, which must give
+  SIGNOFF PASS with `record` compared for both revisions, and `make handoff` from its databases.
 * The clock check's register skew on placement estimates, 0.402 ns at slow against the plan's 0.35 ns (listed in
   `signoff/pending`, review row C-34). The lasting cure for the ingest gate's detoured branch is in the clock tree
   stage and needs a new layout from the tree on.
