@@ -30,17 +30,17 @@ senna_doa_eco,bench_load_start_ns,88768
 senna_doa_eco,bench_newton_iter_cycles,65
 senna_doa_eco,bench_snapbuf_loop_cycles,430
 senna_doa_eco,bench_table_wait_max,26
-senna_doa_eco,cell_area_um2,1.27462e+06
+senna_doa_eco,cell_area_um2,1.27977e+06
 senna_doa_eco,core_area_um2,5.60752e+06
 senna_doa_eco,die_area_um2,5.7121e+06
-senna_doa_eco,excepted_endpoints,14852
-senna_doa_eco,exceptions,14
-senna_doa_eco,hold_slack_ns,0.029479
+senna_doa_eco,excepted_endpoints,15022
+senna_doa_eco,exceptions,13
+senna_doa_eco,hold_slack_ns,0.011857
 senna_doa_eco,max_delays_ns,47.3
 senna_doa_eco,multicycles,3
 senna_doa_eco,period_ns,7.3
-senna_doa_eco,power_mw,67.0041
-senna_doa_eco,setup_slack_ns,0.045183
-senna_doa_eco,synth_cells,70868
-senna_doa_eco,timed_endpoints,45319
-senna_doa_eco,wire_length_um,4.64128e+06
+senna_doa_eco,power_mw,68.2741
+senna_doa_eco,setup_slack_ns,0.050174
+senna_doa_eco,synth_cells,72065
+senna_doa_eco,timed_endpoints,53122
+senna_doa_eco,wire_length_um,4.84456e+06
