@@ -402,7 +402,9 @@ give the figures.
        P35; the next read 0.30 ns). The cause lies in global routing of a non-default-rule clock net through a
        crowded corner, and a rerun of the tree stage with the gate placed at its branch is left for the next
        layout.
-     - P35 with the rule (Runs, record R24).
+     - P35 with the rule (Runs, record R24): sign-off's port skew 0.216 ns at slow on both revisions. The clock
+       check's register skew on placement estimates now misses, 0.402 ns against 0.35 ns, because the estimate
+       does not see the detoured wire that the buffer drives (``signoff/pending``).
    * - C-35
      - The project's clock tree check estimated the routed database's wires from placement, so it kept the port
        registers within 0.13 ns of the mean on P35 while sign-off read 0.72 ns.

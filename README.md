@@ -13,12 +13,13 @@ and the route ECO stage (the flow's final routing view, halved): store column in
 channels, FFT banks under the closed north-east notch with table A under FFT bank 1, table B in the south-east
 corner.
 
-**State: release 1.0, at commit `6b7f164`.** Both revisions pass sign-off at the same locked limits from one
-`make signoff` of that commit (run P31), with the project's own checks passing on each. The layout figures in this
-README are those of release 1.0 and of the later runs on its design (P32, P33, E4), whose RTL is that of `3059edd`.
+**State: release 1.0.2, at commit `2aee9ac`, not declared signed off.** One `make signoff` of that commit
+(release run P35) gives SIGNOFF PASS for both revisions at the same locked limits, `record` compared, and every
+project check passes except one: the clock check's register skew on placement estimates, 0.402 ns at slow against
+the plan's 0.35 ns, on the base and on the revision, whose tree is frozen. It stands in `signoff/pending`. Until it
+passes, the last release declared signed off is 1.0 (`6b7f164`, run P31).
 
-The head of `main` is release 1.0.2 in preparation, not yet signed off. It is release 1.0.1's design (`e7f02a8`)
-with two mends:
+Release 1.0.2 is release 1.0.1's design (`e7f02a8`) with two mends:
 
 * Ingest: a misframed detection whose last beat was taken in the core cycle in which a clear acts was neither
   counted in `DISCARDS` nor flagged in `STATUS` bit 0. The framing register now keeps that beat's error through the
@@ -29,113 +30,64 @@ with two mends:
   clock, for setup and hold, to every scan select pin and clock gate test enable. The delivered shift SDC is written
   from it.
 
-Both change the layout, so the base is rebuilt from RTL and both ECOs are derived on it again. The first such run
-(P34) placed gather's derotator 0.4 ns worse than P33 and was stopped after detailed routing at -1.13 ns. The
-derotator now registers each product as two halves, which leaves every output as it was cycle for cycle (review row
-C-31). The release run P35 (`make signoff`, in a build folder that started empty, Runs, record R24) has routed the
-base. Its first sign-off passed setup (+0.059 ns at slow), hold (+0.018 ns at fast) and every other timing item,
-`scan_en` in shift mode included, and failed on two findings that the route ECO now handles (`828a5d4`, review rows
-C-33 and C-34): a capture register at 300.2 fF against 300 fF, and a gated clock branch that the global router had
-detoured, which put 53 port registers outside sign-off's port skew window. The project's clock check, which had
-estimated the routed wires from placement, now reads the extracted parasitics (C-35). P35 was continued from the
-route ECO at `828a5d4`, and the base's sign-off on that database passed: SIGNOFF PASS with 29 checks, `record`
-writing the new figures (setup +0.059 ns at slow, hold +0.018 ns at fast, port skew 0.216 ns, 68.32 mW, static drop
-0.131%; `runs/reports/signoff_p35.txt`). The register skew of the plan is missed by 0.052 ns on placement estimates (0.402 ns against
-0.35 ns, listed in `signoff/pending`). That pass was a run of its own with `--record`, not yet the sign-off of one `make signoff` with `record` compared,
-and the ECO part of P35 had not ended. Until both have run, neither revision of the head is declared signed off, and
-the layout figures below remain release 1.0's.
+Both change the layout, so the base was rebuilt from RTL and both ECOs were derived on it again. To close the
+rebuilt base, gather's derotator registers each product as two halves (`40cd5e4`, review row C-31), and the route
+ECO sizes up drivers within 1% of a slew or capacitance limit and buffers a clock gate whose output slew exceeds
+0.4 ns (`828a5d4`, rows C-33 and C-34). P35 built the base from an empty build folder, continued by its stamps
+through those commits, and the ECO revision on it (Runs, record R24):
 
-Release 1.0.1 (`e7f02a8`) is not declared. Its release run P33 signed off the base, but its ECO part did not run to
-its end before its build folder was lost, and the two mends above supersede it. It is built by `git checkout
-e7f02a8`, then `make signoff` from an empty `build/` (with `signoff` and the tools of "Tools and commands"
-installed). The power measures of release 1.1 are deferred. They are kept at commit `2832b13` and are not in the
-head's RTL or flow.
+* Base: **SIGNOFF PASS** (30 checks): setup +0.059 ns at slow, hold +0.018 ns at fast, `scan_en` +16.78 ns in
+  shift mode, port skew 0.216 ns, 68.32 mW, static drop 0.131%.
+* ECO revision: **SIGNOFF PASS** (31 checks, `frozen` among them): setup +0.050 ns, hold +0.012 ns, 68.27 mW.
+  ECO 1 changes 210 instances (0.240%) and ECO 2 40 (0.046%), both final netlists are proved equal to their
+  revised RTL, the supply grid is unchanged shape by shape, and the revision's 8 chains flush.
+* Hand-off views of both revisions (`make handoff` from P35's databases), each stand-alone SDC reading back with
+  the writing session's slack.
 
-Release 1.0:
+`runs/reports/signoff_p35_release.txt` holds the result lines of that `make signoff`, and
+`runs/reports/signoff_p35.txt` and `runs/reports/signoff_p35_eco.txt` those of the `--record` runs before it.
 
-* Base: **SIGNOFF PASS** (30 checks passed, `record` holding the figures to `runs/signoff.csv`; `signoff/pending`
-  empty at P31): setup +0.061 ns at slow, hold +0.031 ns at fast, every check of both modes at slow, typical and fast met.
-  The final netlist is identical to P28's, and the floorplan, four-state reset, clock tree and scan flush checks
-  pass.
-* ECO revision (base plus the step limit and the convergence flag, on the base's routed database): **SIGNOFF PASS**
-  (31 checks passed, `record` among them): setup +0.045 ns at slow, hold +0.029 ns at fast, frozen pins, macros,
-  placement, clock tree and the grid's TopMetal1 straps, and the patched netlist proved equal to the revised RTL.
-  The update path meets 7.30 ns with two-cycle paths from the gradient and azimuth step registers, which load 16
-  and 2 cycles before the update (`eco/update_path.sdc`, asserted in the RTL on every load). ECO 1 changes 203
-  instances (0.233%) and ECO 2 48 (0.055%), both patches pass their final-netlist proofs, the revision's 8 chains
-  flush and its clock tree check passes.
-* Hand-off views of both revisions were built by `make handoff` from P31's databases, each with a stand-alone SDC
-  that reads back clean.
-
-P31 ran in a clean checkout of `6b7f164` whose build folder held the base stages of P29 (a `make signoff` of
-`5a5bd45` from an empty build folder) and P30. Runs, record R20, gives the run and its figures;
-`runs/reports/signoff_p31.txt` holds its result lines.
-
-Release 1.0.1 answers three findings of a reading of release 1.0 as a hand-off (design review, section "Release
-review"; Runs, record R21):
-
-* The supply grid below TopMetal1 was not held in the revision. `make eco-supply-grid` now compares every supply
-  wire and via on every layer, and the supply pins, of ECO 1 and of the revision with the base, shape by shape; it
-  failed on a damaged copy (one strap moved, one via removed). On run E4 (both ECOs on P32's base) it passed for
-  ECO 1 and for the revision: 76,611 shapes, none added or removed. Sign-off's `frozen` check holds pins, macros,
-  placement, clock tree and the TopMetal1 straps; this check holds the rest of the grid.
-* Power and drop were averaged over the whole workload run, table load included. Both sign-off configurations now
-  count the loaded span. The base's sign-off on P32 reads **67.04 mW** at typical (53.0 mW before) and a static drop
-  of 0.118% on VSS and 0.102% on VDD, SIGNOFF PASS with 28 checks (`record` writing the new figures, `lock` with no
-  locked copy in that clone's folder). The revision's sign-off on E4 reads **67.00 mW** (52.96 mW before) and the
-  same drop; 29 checks passed, and `record` wrote the figures but failed on the pending row that waited for them,
-  which is now removed.
-* `make signoff` now runs its parts side by side. P32 rebuilt the base from an empty build folder in 3 hours 4
-  minutes to P28's figures, and E4 built both ECOs on it to E3's figures. The whole release run from an empty
-  folder at the 1.0.1 commit is not yet complete.
-
-P28 and E3 were the runs that first signed off each revision (`runs/reports/signoff_p28.txt`,
-`runs/reports/signoff_e3.txt`); P31 rebuilt the ECO revision to the same netlist and gave the same figures.
+Release 1.0.1 (`e7f02a8`) is not declared: its release run P33 signed off the base, but its ECO part did not run to
+its end, and release 1.0.2 supersedes it. Release 1.0 (`6b7f164`) passed sign-off on both revisions from one
+`make signoff` (P31, record R20), with every project check passing. Either is built by `git checkout` of its commit,
+then `make signoff` from an empty `build/` (with `signoff` and the tools of "Tools and commands" installed). The
+power measures of release 1.1 are deferred; they are kept at commit `2832b13` and are not in the head's RTL or flow.
 
 ## Targets and results
 
-Release 1.0, RTL of commit `3059edd` (frozen at `39af4ea`, with the core domain's release registers of
-`3059edd`). Rows that name P28 are from its whole sign-off run (flow of `4c23029` on P27's
-database from the route repair on, 8 threads, sign-off at `d8c8bcc`, `runs/reports/signoff_p28.txt`); rows that
-name P27 from the run before it (flow and sign-off at `5785cf6`, `runs/reports/signoff_p27.txt`); rows that name P26 from the run before it
-(flow and sign-off at `cb995a2`, `runs/reports/signoff_p26.txt`); rows that name P23 from the run before it (flow of
-`44d44c2`, sign-off at `e63be4c`, `runs/reports/signoff_p23.txt`); rows that name P18 are from the earlier run (flow of `817f949`, 8 threads,
-`runs/reports/signoff_p18.txt`); bench, coverage and mutants from the same run.
-
-Rows that name E3 are from the ECO revision's whole sign-off run (ECO 2 stage at `e41a982` on E2's ECO 1, which
-was built at `60466f8` to `2c40897` with the same ECO 1 scripts; sign-off at `e41a982`, `runs/reports/signoff_e3.txt`).
-
-The release run P31 (`make signoff` at `6b7f164`) gave the same figures for every row that names P28, P29 or E3: its
-final netlists equal P28's and E3's, both sign-off runs' `record` checks matched the figures in `runs/signoff.csv`
-(setup, hold, power, wire length, cell area, cell count and bench figures), and its own checks gave the same counts
-(`runs/reports/signoff_p31.txt`).
+Release 1.0.2, run P35: RTL of the head, base flow as of `828a5d4`, ECO stages and both sign-off runs of
+`make signoff` at `2aee9ac` (`runs/reports/signoff_p35_release.txt`); the own checks are those of the same run.
+Bench, coverage and mutants are those of the same sign-off runs.
 
 | target | requirement | base | ECO revision | run |
 |---|---|---|---|---|
-| throughput | 256 cycles a detection | 222 cycles | 222 cycles | sign-off bench, `test=workload` (P28, E3) |
+| throughput | 256 cycles a detection | 222 cycles | 222 cycles | sign-off bench, `test=workload` |
 | refiner iteration | 68 cycles | 65 cycles | 65 cycles | sign-off bench, every run |
 | snapshot-buffer loop | 480 cycles | 430 cycles | 430 cycles | sign-off bench, every run |
-| descriptor wait | 256 cycles | 65 cycles (66 worst over all runs) | 65 cycles | sign-off bench, every run |
-| coverage | 90% of lines and branches | 100% of lines, 99.57% of branches | passes | function check of the head, the same at `e7f02a8` (record R24); P31 sign-off |
-| mutants | sign-off bars | 93.3% (28 of 30), control 75% (15 of 20), the survivors of record R3 | passes | function check of the head, the same at `e7f02a8` (record R24); P31 sign-off |
-| cells at synthesis | about 31,000 (`ROT_LANES` 1 or 2) | 66,794 logic cells with `ROT_LANES` = 1 (71,139 with ties and buffers) | 70,868 in the synthesized revision | P18 sign-off; E3 sign-off |
-| utilization over the L | 45% at the start | 44.70% (scan-mapped cells plus macros over the L core) | base's placement | P12, `scripts/check_utilization.py` |
-| outline | L, notch 40% x 45% | frozen: die 2,390 x 2,390 um, notch x 1,434 to 2,390 um, y 1,314.5 to 2,390 um | unchanged (frozen check) | synthesis of P4; E3 sign-off |
-| store channels | at least 26 um of rows (DR-5) | 86.9 um in 110 um channels | unchanged | P22, `scripts/check_channels.py` |
-| global routing | no overflow | 0 | incremental route of the patch nets | P23, P25, P26, P27 (P28 and P29 give the same global route) |
-| scan | 8 chains within 1%, flushed | 8 chains of 899 or 900 flops (0.11% apart); all flush in simulation of the routed netlist | 8 chains of 899 or 900 with both new flops; all flush | P28, P29 and E3, `make scan-flush` |
-| clock tree | leaves of 8, 6 near the revision registers, SRAM pins 0.6 to 1.0 ns early, register skew 0.35 ns at slow, clock pins 150 ps at typical | designed tree of P27, routed in P28: skew 0.296 ns at slow (0.273 typical, 0.289 fast), port registers within 0.140 ns of the mean, SRAM lead 0.781 ns, leaves of 7 at most and 6 near the revision registers, every clock net within 8 loads; sign-off's clock checks pass | frozen; new flops on leaves of 2 and 5 sinks; skew 0.296 ns at slow (0.273, 0.288), SRAM lead 0.781 ns | P28, P29 and E3, `make clock-check` and sign-off |
-| core clock | 7.30 ns at slow, hold at fast | setup +0.061 ns at slow (`u_gather/s_q[2]` to `u_gather/qs_q[29]`), hold +0.031 ns at fast; shift-mode timing and recovery met | setup +0.045 ns at slow (`u_newton/refine_entry` to `u_newton/gen_lane[0].u_multiply/factor_a_q[47]`), hold +0.029 ns; update path +0.052 ns with its two-cycle paths | P28 and E3 sign-off |
-| ECO disturbance | 1% of instances each | - | ECO 1: 203 of 87,291 (0.233%); ECO 2: 48 of 87,494 (0.055%) | E3, `make eco-disturbance` |
-| port skew | sign-off bars | 0.25 ns (clk_core), 0.19 ns (clk_csr) at slow | clocks check passes | P18 sign-off; E3 sign-off |
-| routing | Metal1 to Metal5, no violation | 0 violations, 4.60 m of wire, antennas 0 | 0 violations, 4.64 m of wire | P28 and E3 sign-off |
-| static drop | 3% per rail at full load | 0.118% (VSS), 0.102% (VDD) over the workload's loaded span (0.12% and 0.08% over the whole run in P28) | 0.118% (VSS), 0.102% (VDD) over the loaded span (0.12% and 0.08% over the whole run in E3) | P32 and E4 sign-off |
-| power | reported | 67.04 mW at typical over the workload's loaded span: clock tree 17.52, registers 16.52, combinational 18.62, SRAM 14.39, leakage 0.02 (53.0 mW over the whole run in P28) | 67.00 mW over the loaded span: clock tree 17.53, registers 16.50, combinational 18.58, SRAM 14.38, leakage 0.02 (52.96 mW over the whole run in E3) | P32 and E4 sign-off |
-| DRC, LVS | clean | pass (LVS with the SRAMs as the kit's black boxes) | pass | P28 and E3 sign-off |
-| slew, capacitance, fanout | sign-off bars | pass | pass | P28 and E3 sign-off |
+| descriptor wait | 256 cycles | 65 cycles | 65 cycles | sign-off bench, every run |
+| coverage | 90% of lines and branches | 100% of lines, 99.57% of branches | 100% of lines, 99.58% of branches | sign-off |
+| mutants | sign-off bars | 93.3% (28 of 30), control 80% (16 of 20, one set aside), the survivors of record R3 | 93.3% (28 of 30), control 75% (15 of 20) | sign-off |
+| cells at synthesis | about 31,000 (`ROT_LANES` 1 or 2) | 69,823 logic cells with `ROT_LANES` = 1 (71,897 with ties and buffers) | 72,065 with ties and buffers | sign-off `size` |
+| utilization over the L | 45% at the start | 44.94% (scan-mapped cells plus macros over the L core) | base's placement | `make flow-checks` |
+| outline | L, notch 40% x 45% | frozen: die 2,390 x 2,390 um, notch x 1,434 to 2,390 um, y 1,314.5 to 2,390 um | unchanged (frozen check) | synthesis of P4; sign-off |
+| store channels | at least 26 um of rows (DR-5) | 86.94 um in 110 um channels | unchanged | `make flow-checks` |
+| global routing | no overflow | 0 | incremental route of the patch nets | P35 global route |
+| scan | 8 chains within 1%, flushed | 8 chains of 907 or 908 flops (0.11% apart); all flush in simulation of the routed netlist | 8 chains of 907 or 908 with both new flops; all flush | `make scan-flush` |
+| clock tree | leaves of 8, 6 near the revision registers, SRAM pins 0.6 to 1.0 ns early, register skew 0.35 ns at slow on placement estimates, clock pins 150 ps at typical | register skew 0.402 ns at slow on placement estimates (**misses**), 0.460 ns extracted (0.280 typical, 0.226 fast); port registers within 0.234 ns of the mean; SRAM lead 0.795 ns; leaves of 7 at most and 6 near the revision registers; clock pins 121 ps at typical | frozen; skew 0.402 ns on estimates (**misses**), 0.463 ns extracted; SRAM lead 0.795 ns | `make clock-check` and sign-off `clocks` |
+| core clock | 7.30 ns at slow, hold at fast | setup +0.059 ns at slow (`u_newton/read_element_q[1]` to `gen_lane[0].u_multiply/factor_a_q[47]`), hold +0.018 ns at fast (shift mode); `scan_en` +16.78 ns in shift | setup +0.050 ns at slow (the same path), hold +0.012 ns at fast (shift mode); update path with its two-cycle paths | sign-off |
+| ECO disturbance | 1% of instances each | - | ECO 1: 210 of 87,640 (0.240%); ECO 2: 40 of 87,850 (0.046%) | `make eco-disturbance` |
+| port skew | sign-off bars | 0.216 ns (`clk_core`, limit 0.5 ns), 0.374 ns (`clk_csr`, limit 0.6 ns) at slow | 0.216 ns, 0.374 ns | sign-off `clocks` |
+| routing | Metal1 to Metal5, no violation | 0 violations, 4.79 m of wire, antennas 0 | 0 violations, 4.84 m of wire, antennas 0 | sign-off |
+| static drop | 3% per rail at full load | 0.131% (VSS, 1.57 mV), 0.088% (VDD, 1.06 mV) over the workload's loaded span | the same | sign-off `ir` |
+| power | reported | 68.32 mW at typical over the workload's loaded span: clock tree 18.53, registers 16.72, combinational 18.68, SRAM 14.40, leakage 0.02 | 68.27 mW: clock tree 18.53, registers 16.71, combinational 18.65, SRAM 14.39, leakage 0.02 | sign-off `power` |
+| DRC, LVS | clean | pass (LVS with the SRAMs as the kit's black boxes) | pass | sign-off |
+| slew, capacitance, fanout | sign-off bars | pass (worst capacitance 294.4 fF of 300 fF) | pass | sign-off |
+
+The mutant set aside in the base's run, 109, survived in every other run of the same RTL (record R3 gives its
+reason).
 
 `ROT_LANES` is 1. A second lane adds about 21,000 cells to the refiner and is not needed for throughput. The cell
-count is 2.2 times the plan's 31,000. Most of it is arithmetic that the specification fixes: the refiner's 22-bit
+count is 2.3 times the plan's 31,000. Most of it is arithmetic that the specification fixes: the refiner's 22-bit
 block-scaled sums and 46-bit gradient and Hessian products, which the review case R2-1 made necessary for residual
 Doppler resolution, the beam unit's four 17x16 multipliers, and the snapshot buffer's two 64:1 read multiplexers.
 The locked size limit (1.5 times 62,000 cells) is met; the plan's figure is not.
@@ -157,22 +109,21 @@ ingest mend (`3cf6cf6`) and the derotator's product halves (`40cd5e4`). The outl
 
 ## Sign-off
 
-| result | base, P31 (release run) | ECO revision, P31 (release run) |
+| result | base, P35 (release run) | ECO revision, P35 (release run) |
 |---|---|---|
 | configuration | `signoff/senna_doa.toml` | `signoff/senna_doa_eco.toml`, same limits file, `[frozen]` on the base's routed database |
 | verdict | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
 | pass | lock, design, size, bench, coverage, structure, crossings, equiv, placement, parasitics, electrical, slack, corners, gatesim, grid, antenna, power, mutants, clocks, constrained, exceptions, sdc, macros, ir, routing, rtl, lvs, drc, goals, record | the same, and frozen |
 | not applicable | frozen, rebuilt, levels, faults | rebuilt, levels, faults |
-| earlier passes | P28 (29 checks, `--record`), P29 and P30 (30) | E3 (30 checks, `--record`) |
+| earlier passes | `--record` run at `828a5d4` (29 checks) | `--record` run at `c83def1` (30 checks) |
 
-`runs/reports/signoff_p31.txt` holds the result lines of the release run, and `runs/reports/signoff_p28.txt` and
-`runs/reports/signoff_e3.txt` those of the first passes; Runs, records R18 to R20, gives the runs behind them.
-`signoff/pending` is empty again: its one row, the revision's `record`, waited for the loaded-span figures,
-which E4 wrote (release 1.0.1, above). In P31 the project's own checks passed on both revisions: `make clock-check` at slow,
-typical and fast and `make scan-flush` on each, `make flow-checks` and `make x-check` on the base (also in CI), and
-`make eco-disturbance` and `make eco-prove` on the ECO revision. The flow's final timing with sign-off's
-extraction conventions (`make -f Makefile.flow final-timing`) read +0.061 ns at slow and +0.031 ns hold at fast on
-P28, as sign-off does.
+`runs/reports/signoff_p35_release.txt` holds the parts and result lines of the release run, and
+`runs/reports/signoff_p35.txt` and `runs/reports/signoff_p35_eco.txt` those of the `--record` runs; Runs, record
+R24, gives the runs behind them. In the release run the project's own checks passed on both revisions except the
+clock check: `make flow-checks`, `make x-check` and `make scan-flush` on the base, and `make eco-disturbance`,
+`make eco-prove`, `make eco-supply-grid` and `make scan-flush` on the ECO revision. `make clock-check` failed on
+both at slow on the register skew on placement estimates alone, and passed at typical and fast. That item is the
+one row of `signoff/pending`.
 
 Two stages work on the routed database, between `route` and `finish`. The route repair
 (`make -f Makefile.flow route-repair`) extracts parasitics in a session of its own, sizes up drivers over their
@@ -181,16 +132,18 @@ capacitance limit on those wires, repairs slew, capacitance, fanout, setup and h
 fresh extractions. On each path within 0.05 ns of failing, a buffer far from a weaker driver moves beside it, a
 driver without a stronger cell whose only load is far away gets a buffer, and other drivers take stronger cells
 where the total negative slack falls. Drivers over their slew or capacitance limit are sized up or buffered. Only
-the changed cells' nets are rerouted. On P28 it moved one repeater on the gather derotator's path (-0.06 ns to
-+0.06 ns), buffered the slew miss of P27 and sized up one register for its load.
+the changed cells' nets are rerouted. It also sizes up the driver of the worst pin within 1% of its slew or
+capacitance limit until none is left, and puts an `sg13g2_buf_8` beside a clock gate whose output slew exceeds
+0.4 ns. On P35 it moved one repeater on the store's reset release, sized up five cells, the store capture register
+among them, and buffered the ingest write-data gate (-0.090 ns to +0.058 ns).
 
-The ECO revision is built on P28's routed database by `make eco-route`. Each patch is derived by comparing the
+The ECO revision is built on the base's routed database by `make eco-route`. Each patch is derived by comparing the
 revision's synthesized netlist with the start netlist (`eco/derive_patch.py`: simulation signatures, then z3 proofs
 of each candidate and of every compared point, the points beyond a changed module cut compared with the cut's
 revised value), and a scripted stage on the routed database places, sizes and routes only the patch, with every
 other cell and net held (`eco/eco_stage.tcl`, `eco/eco_size.tcl`), followed by two route ECO passes limited to the
-patch's cells. ECO 1 adds 118 patch cells and no register; ECO 2 adds 31 patch cells and the two flops of the flag,
-on existing clock leaves and scan chains.
+patch's cells. On P35, ECO 1 adds 118 patch cells and no register; ECO 2 adds 26 patch cells and the two flops of
+the flag, on existing clock leaves and scan chains.
 
 ## What is closed and what is open
 
@@ -210,33 +163,33 @@ Closed:
   the store channels, far-fed leaves moved to nearer parents, global routing, detailed routing with antenna
   repair, repair and sizing on the routed database, fill, GDS. P29 rebuilt P28 from a clean checkout to the same
   final netlist.
-* Sign-off of the base and of the ECO revision, both SIGNOFF PASS with an empty pending list, from one `make signoff`
-  of `6b7f164` (P31, release 1.0), after the first passes of P28 and E3. Earlier whole runs (P23, P26, P27 on the
-  base, E1 and E2 on the revision) ended in SIGNOFF FAIL; Runs gives their misses.
+* Sign-off of the base and of the ECO revision of the head, both SIGNOFF PASS with `record` compared, from one
+  `make signoff` of `2aee9ac` (P35, release 1.0.2). Release 1.0 passed the same way, with an empty pending list,
+  from `6b7f164` (P31). Earlier whole runs (P23, P26, P27 on the base, E1 and E2 on the revision, the first sign-off
+  of P35) ended in SIGNOFF FAIL; Runs gives their misses.
 * Both ECOs as patches in `eco/` applied to a copy of the RTL and bench, and as scripted stages on the routed base;
   their disturbance count (`make eco-disturbance`, seen to fail on a copy with 2% of its instances moved), their
-  final-netlist proofs (`make eco-prove`: 915 and 1,024 compared points proved, none changed), the frozen check and
-  sign-off's equivalence of the revision, and the scan flush of its netlist.
+  final-netlist proofs (`make eco-prove`, P35: 757 and 862 compared points proved, none changed), the supply grid
+  held shape by shape (`make eco-supply-grid`), the frozen check and sign-off's equivalence of the revision, and
+  the scan flush of its netlist.
 * The project's own checks, each seen to fail on a bad input: floorplan (including SRAM pins off the tracks),
   utilization, channels, notch, scan chains (`make flow-checks`), clock tree (`make clock-check`), scan flush
   (`make scan-flush`, `make scan-flush-bad`), four-state reset (`make x-check`), ECO disturbance, and the assertion
   behind the ECO revision's two-cycle paths (every bench run failed on it with the azimuth step loaded a cycle
   later).
 * Hand-off views of both revisions (`make handoff`): GDS, abstract LEF, Liberty at slow, typical and fast, netlist,
-  SPEF per corner, and SDC for `func` and `shift`, from P31's databases (as before from P28's and E3's, whose
-  netlists are the same). Each stand-alone SDC read back clean and gave the writing session's slack (base +0.0605
-  ns, revision +0.0449 ns setup at slow), and each damaged copy failed that check.
+  SPEF per corner, and SDC for `func` and `shift`, from P35's databases. Each stand-alone SDC read back clean and
+  gave the writing session's slack (base +0.0587 ns, revision +0.0502 ns setup at slow in `func`), and each damaged
+  copy failed that check.
 
 Open:
 
-* Release 1.0.2: the release run P35 of the head, with both revisions' sign-off, own checks and `make handoff`
-  from its databases (Runs, record R24). Its base is routed and was continued from the route ECO at `828a5d4`;
-  the base's sign-off with `--record` passed there (above), and `runs/signoff.csv` holds its figures. To do: the ECO
-  part on that base, the revision's `--record` run, then `make signoff` again with the stages kept, which must give
-  SIGNOFF PASS with `record` compared for both revisions, and `make handoff` from its databases.
-* The clock check's register skew on placement estimates, 0.402 ns at slow against the plan's 0.35 ns (listed in
-  `signoff/pending`, review row C-34). The lasting cure for the ingest gate's detoured branch is in the clock tree
-  stage and needs a new layout from the tree on.
+* The clock check's register skew on placement estimates, 0.402 ns at slow against the plan's 0.35 ns, on both
+  revisions of P35 (listed in `signoff/pending`, review row C-34), so release 1.0.2 is not declared signed off. On
+  the placement estimate, the buffer that the route ECO puts beside the ingest write-data gate clocks the store
+  write registers 0.08 ns ahead of the other registers; extraction, which sees the gate's detoured wire, gives
+  0.460 ns over all registers at slow. The cure is in the clock tree stage, where the gate and its branch are
+  placed and routed together, and needs a new layout from the tree on, followed by both ECOs and their sign-off.
 * The comment above the rebuffer-chain rule in `flow/free_store_buffers.tcl` still gives the trial's reading of
   the -1.44 ns at global route as a row of repeaters on a long wire, which P35 showed to be an estimate of merged
   nets (review row C-32). The script is an input of P35's clock tree stage, so the comment is corrected with the
@@ -255,7 +208,8 @@ Open:
   gradient clamp's gates, which have no stronger size, lie on about 700 um of wire between the gradient registers
   and the Doppler estimate adder.
 * Mapping the gather derotator ahead of generic synthesis gained 0.48 ns unloaded in a trial, but its equivalence
-  proof stayed undecided, so it is not in the flow (record R16). P28 closes that path without it.
+  proof stayed undecided, so it is not in the flow (record R16). The product halves of C-31 close that path without
+  it.
 * The quarter-bin Doppler clamp raises the model's worst residual Doppler error on the base accuracy targets from
   0.022 to 0.23 bin.
 * The plan's cell figure (above).
