@@ -74,7 +74,7 @@ Bench, coverage and mutants are those of the same sign-off runs.
 | global routing | no overflow | 0 | incremental route of the patch nets | P35 global route |
 | scan | 8 chains within 1%, flushed | 8 chains of 907 or 908 flops (0.11% apart); all flush in simulation of the routed netlist | 8 chains of 907 or 908 with both new flops; all flush | `make scan-flush` |
 | clock tree | leaves of 8, 6 near the revision registers, SRAM pins 0.6 to 1.0 ns early, register skew 0.35 ns at slow on placement estimates, clock pins 150 ps at typical | register skew 0.402 ns at slow on placement estimates (**misses**), 0.460 ns extracted (0.280 typical, 0.226 fast); port registers within 0.234 ns of the mean; SRAM lead 0.795 ns; leaves of 7 at most and 6 near the revision registers; clock pins 121 ps at typical | frozen; skew 0.402 ns on estimates (**misses**), 0.463 ns extracted; SRAM lead 0.795 ns | `make clock-check` and sign-off `clocks` |
-| core clock | 7.30 ns at slow, hold at fast | setup +0.059 ns at slow (`u_newton/read_element_q[1]` to `gen_lane[0].u_multiply/factor_a_q[47]`), hold +0.018 ns at fast (shift mode); `scan_en` +16.78 ns in shift | setup +0.050 ns at slow (the same path), hold +0.012 ns at fast (shift mode); update path with its two-cycle paths | sign-off |
+| core clock | 7.30 ns at slow, hold at fast | setup +0.059 ns at slow (`u_newton/read_element_q[1]` to `gen_lane[0].u_multiply/factor_a_q[47]`), hold +0.018 ns at fast (shift mode); `scan_en` +16.78 ns in shift | setup +0.050 ns at slow (the same path), hold +0.012 ns at fast (shift mode); update path +0.094 ns with its two-cycle paths (-1.027 ns on one cycle) | sign-off |
 | ECO disturbance | 1% of instances each | - | ECO 1: 210 of 87,640 (0.240%); ECO 2: 40 of 87,850 (0.046%) | `make eco-disturbance` |
 | port skew | sign-off bars | 0.216 ns (`clk_core`, limit 0.5 ns), 0.374 ns (`clk_csr`, limit 0.6 ns) at slow | 0.216 ns, 0.374 ns | sign-off `clocks` |
 | routing | Metal1 to Metal5, no violation | 0 violations, 4.79 m of wire, antennas 0 | 0 violations, 4.84 m of wire, antennas 0 | sign-off |
@@ -204,9 +204,9 @@ Open:
   of TNS at global route (P32: -0.739 ns, 13.5 ns). They were taken out of the RTL and flow again because their base
   has not been closed (Runs, record R22).
 * The ECO revision's update path closes with two-cycle paths from the gradient and azimuth step registers
-  (`eco/update_path.sdc`). On one cycle it read -0.213 ns at slow (from `u_newton/u_combine/gb[15]`), because the
-  gradient clamp's gates, which have no stronger size, lie on about 700 um of wire between the gradient registers
-  and the Doppler estimate adder.
+  (`eco/update_path.sdc`): +0.094 ns at slow on P35. On one cycle it reads -1.027 ns (from
+  `u_newton/u_combine/gb[12]`; -0.213 ns on P28), because the gradient clamp's gates, which have no stronger size,
+  lie on long wires between the gradient registers and the Doppler estimate adder.
 * Mapping the gather derotator ahead of generic synthesis gained 0.48 ns unloaded in a trial, but its equivalence
   proof stayed undecided, so it is not in the flow (record R16). The product halves of C-31 close that path without
   it.
