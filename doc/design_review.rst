@@ -399,12 +399,13 @@ give the figures.
        arrival, and 53 of the 209 port registers lay outside sign-off's port skew window of 0.5 ns.
      - high
      - The route ECO puts an ``sg13g2_buf_8`` beside any clock gate whose output slew exceeds 0.4 ns (one gate on
-       P35; the next read 0.30 ns). The cause lies in global routing of a non-default-rule clock net through a
-       crowded corner, and a rerun of the tree stage with the gate placed at its branch is left for the next
-       layout.
-     - P35 with the rule (Runs, record R24): sign-off's port skew 0.216 ns at slow on both revisions. The clock
-       check's register skew on placement estimates now misses, 0.402 ns against 0.35 ns, because the estimate
-       does not see the detoured wire that the buffer drives (``signoff/pending``).
+       P35; the next read 0.30 ns). The cause is in the tree: the branch's first buffers lay in channel 0, above
+       bank 0, while the gate and its registers lie under the column. The tree stage now moves a clock buffer
+       left inside the store column, with all its loads outside it, to those loads.
+     - P35 with the route ECO rule (Runs, record R24): sign-off's port skew 0.216 ns at slow on both revisions,
+       but the clock check's register skew on placement estimates misses, 0.402 ns against 0.35 ns, because the
+       estimate does not see the detoured wire that the buffer drives (``signoff/pending``). Trial P36 of the
+       tree step keeps the branch under the column through global route (record R25).
    * - C-35
      - The project's clock tree check estimated the routed database's wires from placement, so it kept the port
        registers within 0.13 ns of the mean on P35 while sign-off read 0.72 ns.

@@ -170,7 +170,10 @@ Clock tree
   buffer get a buffer of their own for each group of such sinks within 200 um of one another.
 * Leaves within 100 um of the step, estimate, result and status registers are split to at most 6 sinks, so that
   each flop that a later revision adds joins a leaf of the frozen tree (review item DR-7).
-* The tree builder's delay buffers come out. A leaf buffer fed over more than 400 um of wire then moves to the
+* The tree builder's delay buffers come out. A clock buffer inside the store column whose loads all lie outside it
+  moves to the centre of its loads, out of the column, leaves first. A branch whose registers lie under the column
+  otherwise keeps buffers in channel 0, and its wires run round bank 0 by the die edge (run P35, review row C-34).
+  A leaf buffer fed over more than 400 um of wire then moves to the
   nearest net of its branch, within 400 um, whose clock arrives at least 0.10 ns earlier (run P26: store-address
   leaves 1,000 to 1,450 um from the register tree, 0.23 ns after most leaves at slow).
 * The branches (the registers behind each gate, behind the register tree's root or a channel leaf, at most 40

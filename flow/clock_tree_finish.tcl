@@ -1,11 +1,12 @@
 # after the tree (sourced by POST_CTS_TCL): nets over the fanout limit split, far registers buffered, leaves near
-# the revision registers split, the tree builder's delay buffers out, far-fed leaves moved to nearer parents,
-# branches balanced by timing, SRAM taps hung on the tree, early leaves padded; timing repair follows in
-# flow/cts_repair.tcl; reads and writes the clock tree database
+# the revision registers split, the tree builder's delay buffers out, buffers left in the store column moved to
+# their loads, far-fed leaves moved to nearer parents, branches balanced by timing, SRAM taps hung on the tree,
+# early leaves padded; timing repair follows in flow/cts_repair.tcl; reads and writes the clock tree database
 source $::env(FLOW_SCRIPTS)/clock_fanout_split.tcl
 source $::env(FLOW_SCRIPTS)/clock_far_sinks.tcl
 source $::env(FLOW_SCRIPTS)/clock_eco_leaves.tcl
 source $::env(FLOW_SCRIPTS)/clock_delay_strip.tcl
+source $::env(FLOW_SCRIPTS)/clock_column_return.tcl
 global_connect
 detailed_placement
 

@@ -13,9 +13,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 # tree stage left chains of 22 to 54 of them (5.4 ns on u_divider_a/remainder_q[3]), and repair at global route
 # then stopped at -1.455 ns, since buffer removal is skipped. After each repair, every run of three or more
 # single-load rebuffer cells is removed, and setup is repaired again without new buffers.
-# A chain whose stages lie 50 um or more apart on average is a row of repeaters on a long wire, and stays: removing
-# one left u_newton/u_accumulate/_3663_ (sg13g2_o21ai_1, no stronger size) on 130 fF at 1.99 ns of slew, and global
-# route ended at -1.44 ns (trial of the derotator's product halves, run P35).
+# A chain whose stages lie 50 um or more apart on average is a row of repeaters on a long wire, and stays. Note that
+# global route's figure after a removal is an estimate of the merged net, which keeps every segment of the removed
+# cells' nets (run P35: 134 fF on u_newton/u_accumulate/_3663_, 3.9 fF extracted after detailed routing).
 # the rebuffer cell that is the only load of a rebuffer cell's output, if any
 proc next_rebuffer {inst} {
   set loads {}
