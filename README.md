@@ -57,8 +57,10 @@ through those commits, and the ECO revision on it (Runs, record R24):
 
 Release 1.0.1 (`e7f02a8`) is not declared: its release run P33 signed off the base, but its ECO part did not run to
 its end, and release 1.0.2 supersedes it. Release 1.0 (`6b7f164`) passed sign-off on both revisions from one
-`make signoff` (P31, record R20), with every project check passing. Either is built by `git checkout` of its commit,
-then `make signoff` from an empty `build/` (with `signoff` and the tools of "Tools and commands" installed). The
+`make signoff` (P31, record R20), with every project check passing. Each release is built by `git checkout` of its
+commit (`2aee9ac` for 1.0.2), then `make signoff` from an empty `build/` (with `signoff` and the tools of "Tools and
+commands" installed). P35's base stages were kept by stamps whose inputs equal those of `2aee9ac`, and its ECO
+stages ran at `c83def1`, whose ECO scripts are those of `2aee9ac`. The
 power measures of release 1.1 are deferred; they are kept at commit `2832b13` and are not in the head's RTL or flow.
 
 ## Targets and results
