@@ -405,7 +405,7 @@ give the figures.
      - P35 with the route ECO rule (Runs, record R24): sign-off's port skew 0.216 ns at slow on both revisions,
        but the clock check's register skew on placement estimates misses, 0.402 ns against 0.35 ns, because the
        estimate does not see the detoured wire that the buffer drives (``signoff/pending``). Trial P36 of the
-       tree step keeps the branch under the column, and the clock check passes on its routed database (record R25).
+       tree step keeps the branch under the column, and the clock check passes on P36's finished base (record R25).
    * - C-35
      - The project's clock tree check estimated the routed database's wires from placement, so it kept the port
        registers within 0.13 ns of the mean on P35 while sign-off read 0.72 ns.

@@ -21,11 +21,11 @@ passes, the last release declared signed off is 1.0 (`6b7f164`, run P31).
 
 The head adds one step to the clock tree stage for that miss (`flow/clock_column_return.tcl`): a clock buffer left
 inside the store column while all its loads lie outside it moves to those loads. It keeps the ingest write-data
-branch under the column, where P35 had routed it round bank 0. Trial P36 took it through detailed routing and the
-route repair: the gate's wire no longer detours, and the clock check passes on the routed database (register skew
-0.339 ns at slow on placement estimates, port registers within 0.227 ns of the mean on extraction; Runs, record
-R25). The head's layout to GDS, both ECOs and their sign-off have not been run, so every layout figure below is
-P35's, at `2aee9ac`.
+branch under the column, where P35 had routed it round bank 0. Run P36 built the head's base from the tree stage
+to GDS: the gate's wire no longer detours, the route ECO changed nothing (+0.07 ns setup, +0.02 ns hold on its
+extraction), and the clock check passes at every corner (register skew 0.339 ns at slow on placement estimates,
+port registers within 0.231 ns of the mean on extraction; Runs, record R25). Its sign-off, both ECOs and theirs
+have not been run, so every sign-off and layout figure below is P35's, at `2aee9ac`.
 
 Release 1.0.2 is release 1.0.1's design (`e7f02a8`) with two mends:
 
@@ -199,8 +199,8 @@ Open:
   the placement estimate, the buffer that the route ECO puts beside the ingest write-data gate clocks the store
   write registers 0.08 ns ahead of the other registers; extraction, which sees the gate's detoured wire, gives
   0.460 ns over all registers at slow. The head's tree step of record R25 keeps the branch under the column, and
-  the clock check passes on trial P36's routed database; the layout to GDS, both ECOs and their sign-off remain to
-  be run.
+  the clock check passes on P36's finished base; its sign-off, both ECOs and theirs remain to be run, as one
+  `make signoff` of the head.
 * Release 1.0.1: not declared (above). E4 built both ECOs on P32's base, identical to P33's, with the revision's
   sign-off and own checks passing, but not within one run of one commit.
 * Power recovery at full load (release 1.1), deferred: the plan's section "Power at full load" splits P32's 67.04 mW
