@@ -402,10 +402,11 @@ give the figures.
        P35; the next read 0.30 ns). The cause is in the tree: the branch's first buffers lay in channel 0, above
        bank 0, while the gate and its registers lie under the column. The tree stage now moves a clock buffer
        left inside the store column, with all its loads outside it, to those loads.
-     - P35 with the route ECO rule (Runs, record R24): sign-off's port skew 0.216 ns at slow on both revisions,
-       but the clock check's register skew on placement estimates misses, 0.402 ns against 0.35 ns, because the
-       estimate does not see the detoured wire that the buffer drives (``signoff/pending``). Trial P36 of the
-       tree step keeps the branch under the column, and the clock check passes on P36's finished base (record R25).
+     - P35 with the route ECO rule alone (Runs, record R24): sign-off's port skew 0.216 ns at slow, but the clock
+       check's register skew on placement estimates misses, 0.402 ns against 0.35 ns. P36 with the tree step
+       (records R25 and R26): the branch stays under the column, the gate's output slew is under 0.30 ns, and on
+       both revisions the clock check passes (0.339 ns at slow on placement estimates, port registers within
+       0.233 ns of the mean) and sign-off's port skew is 0.210 ns at most.
    * - C-35
      - The project's clock tree check estimated the routed database's wires from placement, so it kept the port
        registers within 0.13 ns of the mean on P35 while sign-off read 0.72 ns.

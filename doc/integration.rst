@@ -99,7 +99,7 @@ and fast SPEF on the netlist and the three timing models, each in a session of i
 (part of ``make handoff``) feeds the check damaged copies of the functional SDC (an unknown command, an unknown port,
 a ``source`` of the sign-off procedures, a missing file, a 7.20 ns clock) and fails unless the check rejects each.
 
-.. list-table:: Hand-off of release 1.0.2, from the databases of run P35
+.. list-table:: Hand-off of release 1.0.3, from the databases of run P36
    :header-rows: 1
 
    * - revision and mode
@@ -107,20 +107,20 @@ a ``source`` of the sign-off procedures, a missing file, a 7.20 ns clock) and fa
      - worst hold at slow
      - read check
    * - base, ``func``
-     - 0.0587 ns (the writing session: 0.0587 ns)
-     - 0.0906 ns (0.0906 ns)
+     - 0.1280 ns (the writing session: 0.1280 ns)
+     - 0.0626 ns (0.0626 ns)
      - 810 commands, 526 port delays, no warning
    * - base, ``shift``
-     - 16.7794 ns (16.7794 ns)
-     - 0.0905 ns (0.0905 ns)
+     - 17.3438 ns (17.3438 ns)
+     - 0.0626 ns (0.0626 ns)
      - 805 commands, 526 port delays, no warning
    * - revision, ``func``
-     - 0.0502 ns (0.0502 ns)
-     - 0.0906 ns (0.0906 ns)
+     - 0.1130 ns (0.1130 ns)
+     - 0.0626 ns (0.0626 ns)
      - 812 commands, 526 port delays, no warning
    * - revision, ``shift``
-     - 16.7661 ns (16.7661 ns)
-     - 0.0905 ns (0.0905 ns)
+     - 17.3426 ns (17.3426 ns)
+     - 0.0626 ns (0.0626 ns)
      - 805 commands, 526 port delays, no warning
 
 The slack figures show that the views reproduce the constraints. They are not a timing result of the block, which
@@ -145,8 +145,8 @@ Timing at the boundary
 ----------------------
 
 Every budget counts from the mean arrival of the clock at the block's registers, not from the clock pin. The SoC's
-clock tree must therefore balance the block's insertion delay (registers at 2.88 ns from the pin at slow on the
-extracted parasitics, 2.67 to 3.13 ns, run P35) against the neighbours' registers.
+clock tree must therefore balance the block's insertion delay (registers at 2.89 ns from the pin at slow on the
+extracted parasitics, 2.66 to 3.15 ns, run P36) against the neighbours' registers.
 
 .. list-table::
    :header-rows: 1
@@ -209,36 +209,36 @@ Power
 * Power and drop are measured at full load: the workload run's activity from its first snapshot beat to its last
   result, one detection every 222 cycles, with the table load before the first beat left out.
 
-.. list-table:: Power at typical (1.20 V, 25 C) and static drop at full load, sign-off of run P35
+.. list-table:: Power at typical (1.20 V, 25 C) and static drop at full load, sign-off of run P36
    :header-rows: 1
 
    * - group
      - base
      - revision
    * - clock tree and clock gates
-     - 18.53 mW
-     - 18.53 mW
+     - 18.52 mW
+     - 18.52 mW
    * - registers
-     - 16.72 mW
-     - 16.71 mW
+     - 16.74 mW
+     - 16.73 mW
    * - combinational logic
-     - 18.68 mW
-     - 18.65 mW
+     - 18.60 mW
+     - 18.57 mW
    * - SRAM macros
      - 14.40 mW
      - 14.39 mW
-   * - leakage
-     - 0.02 mW
-     - 0.02 mW
    * - total
-     - 68.32 mW
-     - 68.27 mW
+     - 68.26 mW
+     - 68.21 mW
+   * - of the total, leakage
+     - 0.02 mW
+     - 0.02 mW
    * - static drop, VSS
-     - 0.131% (1.57 mV)
-     - 0.131% (1.57 mV)
+     - 0.135% (1.62 mV)
+     - 0.135% (1.62 mV)
    * - static drop, VDD
-     - 0.088% (1.06 mV)
-     - 0.088% (1.06 mV)
+     - 0.086% (1.04 mV)
+     - 0.086% (1.04 mV)
 
 Revision with the step limit and convergence flag
 -------------------------------------------------
@@ -247,7 +247,7 @@ The revision adds the step limit and the convergence flag (Senna-DOA functional 
 with the step limit and convergence flag") as functional changes on the routed base. Pins, macros, power grid and
 clock tree are frozen. Sign-off's ``frozen`` check holds the pins, macros, placement, clock tree and the grid's
 TopMetal1 straps with their vias; ``make eco-supply-grid`` holds every other supply shape and via, from the Metal1
-rails to the memories' Metal5 straps, and the supply pins, shape by shape against the base (run P35: 76,611
+rails to the memories' Metal5 straps, and the supply pins, shape by shape against the base (run P36: 76,611
 shapes in both revisions, none added or removed).
 
 .. list-table::
